@@ -1,0 +1,129 @@
+Luverne-DOF design review
+=========================
+
+The architecture was reviewed against the requirements before design work, by working concrete cases through
+it and recomputing its budgets. Each fault below was shown with a failing case, and the architecture carries
+its fix. Rows R1 to R11 come from the review of the plan, and rows C1 to C5 from the review of the changes that
+followed. A serious fault gives wrong pixels, wrong timing at the ports or a missed target. A minor one gives
+an unknown value, a misleading figure or a weak rule without harm to the pixels.
+
+Bench runs are named by their test (workload, idle, partial, stalls, gaps, config, errors, reset, edges,
+sharp). Other checks are named by what they measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With W = 256 and 70 idle cycles after each row, the window moved only when a beat entered. Columns 249
+       to 255 left 7T + 99 cycles after their input, beyond the latency limit, and after a drain the frame's
+       last 7 pixels and its ``tlast`` waited for the next frame.
+     - serious
+     - After a row's last beat the window makes masked flush shifts in idle cycles, up to RADIUS, and each
+       result carries its column.
+     - gaps, which asserts one latency for all pixels, and idle, which checks that the last beat leaves before
+       the idle time
+   * - R2
+     - Frame F at ramp 0 was followed by frame F+1 at ramp 15. The single active set was copied at the start
+       of frame while the vertical pass still worked on F's last row, so 12 to 16 of its pixels used ramp 15.
+     - serious
+     - Each section keeps a copy of the settings, loaded when the start-of-frame beat reaches it.
+     - config, with back-to-back frames of different ramp, radius, gain and W
+   * - R3
+     - The SRAM address register was enabled by ``advance``, so a one-cycle stall re-read the next column and
+       column 40 of all fourteen stored rows became column 41.
+     - serious
+     - During a stall the macros get the address whose data are on ``rd_out``.
+     - stalls, including ``tready`` toggling each cycle, on the RTL and both netlists
+   * - R4
+     - A pass's unit gate, closed while the pass was empty, was still closed on the edge that had to capture
+       the first pixel after 40 idle cycles in mid-row.
+     - serious
+     - The unit gate is enabled by the pass's input valid or any valid inside the pass.
+     - gaps, with mid-row idle times longer than the pipeline, on the RTL and both netlists
+   * - R5
+     - Weights, weight sum and normalization took seven of the eight planned stages of a pass, which left one
+       stage for a reciprocal that needs 3.6 to 4.5 ns at SS.
+     - serious
+     - The reciprocal has its own pipeline of eight stages, and the latency grows to about 43 cycles.
+     - placed timing at SS, and the latency figure of the workload run
+   * - R6
+     - At partial load the window, the read registers and the reciprocal and normalization pipelines still
+       clocked on every beat. About 88% of the flops stayed clocked, and the ratio came to 0.6 to 0.8.
+     - serious
+     - A gate for the far taps, an exact bypass for centre-only pixels, and reach tags that skip slot reads
+       which cannot contribute.
+     - the power ratios on the routed netlist
+   * - R7
+     - A drain-row centre with all taps masked had a weight sum of 0. A masked centre in row -1 had 192, whose
+       reciprocal of 87,381 does not fit 16 bits.
+     - minor
+     - The centre weight is 256 even when the centre is masked.
+     - edges, with frames shorter than RADIUS rows and W = 1, and an assertion that no result is unknown
+   * - R8
+     - Output registers without reset left ``m_axis_tlast`` and ``m_axis_tuser`` unknown for 7W + 29 cycles
+       after reset.
+     - minor
+     - The output slice's control registers are reset.
+     - the four-state reset simulation
+   * - R9
+     - The platform's model of ``fakeram_256x64`` ORs the written word into the old one, so row 15 was ORed
+       onto row 0 and output rows from row 9 on were wrong in simulation.
+     - minor
+     - The project's own model with plain writes, used by all simulations including sign-off's.
+     - every bench run with frames of more than 15 rows, the workload among them
+   * - R10
+     - The SRAM's Liberty gives about 3.6 mW at full rate, above the 1.5 mW given for analysis, and a macro
+       power setting would be added on top of it.
+     - minor
+     - No extra macro power is set. The drop is analysed at the Liberty figure, and the grid is sized for about
+       3.8 mW a macro.
+     - the sign-off ir check
+   * - R11
+     - The datapath comes to about 45,000 cells with full-adder cells and about 73,000 with XOR and majority
+       gates, so TAPS could follow a mapping option.
+     - minor
+     - Cells are counted with the synthesis settings of the sign-off flow, recorded, and TAPS is set from that
+       count.
+     - the first synthesis record in runs/
+   * - C1
+     - A row ended, the next row's first beat came two cycles later, and a gap followed inside that row. The
+       planned flush shifted again in the gap and put an empty entry among the new row's pixels, so their taps
+       had wrong distances.
+     - serious
+     - The remaining flush shifts are cancelled when the next row's first beat enters, and the window then
+       shifts only with beats until that row ends.
+     - gaps
+   * - C2
+     - In a frame with a row every 326 cycles and W = 256, the drain rows followed the end of frame back to
+       back, so the last RADIUS rows left earlier than the fixed latency. A late end of frame made them late.
+     - serious
+     - The decoder measures the row period and starts the drain rows at that period.
+     - gaps, which checks the latency of each pixel against its own input, drained rows included, at a
+       constant row period
+   * - C3
+     - Sharp rows followed strongly blurred ones. A skipped slot's read register and the gated far group's
+       partial sums still held the blurred rows' data, which reached the sums of sharp pixels.
+     - serious
+     - Each gated slot read and the gated far group carry a skip bit that forces their weights and partial sums
+       to zero.
+     - sharp
+   * - C4
+     - Two stripes sent back to back in one frame. The vertical pass blended the last rows of one stripe into
+       the first rows of the next, which show another part of the image.
+     - serious
+     - Each stripe is sent as its own frame, with a start of frame and an end of frame, and W includes the
+       overlap columns, which the compositor discards.
+     - config, which checks back-to-back frames pixel by pixel, and edges
+   * - C5
+     - Fill beats with disparity 0 got a CoC from ``(0 - focus) * gain``, large for a high focus, so their
+       black pixels reached real neighbours in the row and, through the line buffer, in the rows around it.
+     - serious
+     - Each line-buffer word carries a mask bit in bit 38, a masked tap other than the centre has weight 0 in
+       both passes, and fill and drain beats have RGB 0 and CoC 0.
+     - errors, with short rows, and edges, with the drained rows

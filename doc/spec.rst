@@ -1,0 +1,657 @@
+Luverne-DOF specification
+=========================
+
+Design
+------
+
+Luverne-DOF is the depth-of-field gather blur of the cinematic-video path. It receives one pixel per cycle,
+10-bit R, G and B with a 10-bit disparity, computes a signed circle of confusion (CoC) for every pixel, and
+blurs each pixel with those neighbours whose own blur disc reaches it. The blur is separable. A horizontal
+pass of TAPS taps works on each row in a window of flops, a line buffer of TAPS SRAMs keeps the horizontal
+results of the last TAPS rows, and a vertical pass of the same form works on the columns. Every output pixel
+leaves a fixed number of cycles after the input pixel RADIUS rows below it, at one pixel per cycle. The block
+is ``luverne_dof``, with one clock, ``core_clk``, at 1.35 GHz, and it is hardened flat in ASAP7. TAPS is 15 and
+may be set to any odd value from 7 to 17, with RADIUS = (TAPS - 1) / 2. Figures in this document are for
+TAPS = 15 unless they say otherwise.
+
+This specification is the reference for the model, the RTL, the testbench and the layout. The ports, the
+stream formats, the configuration fields and the outcome of conflicts at the ports are given in the
+Luverne-DOF interface.
+
+Data flow
+---------
+
+The sections below follow the pixel from the input port to the output port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Section
+     - Module
+     - Function
+   * - input slice
+     - ``dof_input_slice``
+     - Registers the input stream. It has two entries, so ``s_axis_tready`` comes from a register.
+   * - decoder
+     - ``dof_decode``
+     - Reads packets, keeps the configuration, opens and closes frames, completes short rows, drops extra
+       beats, measures the row period and generates the drain rows.
+   * - CoC unit
+     - ``dof_coc``
+     - Computes the CoC of each beat in two stages.
+   * - window
+     - ``dof_hwindow``
+     - Holds TAPS entries of the current row, flushes a row's last pixels, and gives the per-tap masks and
+       the centre's tag.
+   * - horizontal pass
+     - ``dof_pass``
+     - Weights, sums, reciprocal and normalization over TAPS taps of one row.
+   * - line buffer
+     - ``dof_linebuf``, ``dof_sram``
+     - Stores the horizontal results of TAPS rows in TAPS ``fakeram_256x64`` macros and assembles the
+       vertical taps.
+   * - vertical pass
+     - ``dof_pass``
+     - The same pass over TAPS rows of one column.
+   * - output slice
+     - ``dof_output_slice``
+     - A FIFO of three entries that drives the output stream and computes ``advance``.
+
+``dof_reset`` distributes the reset and ``dof_clock_gate`` wraps the clock-gate cell.
+
+Decoder and CoC unit
+~~~~~~~~~~~~~~~~~~~~
+
+The decoder emits at most one internal beat per advancing cycle. The beat carries ``valid``, ``sof`` (the
+frame's first beat), ``eol`` (the row's last beat, the W-th), ``mask`` (a fill or drain beat), ``rowerr`` (on
+the ``eol`` beat of a repaired row), ``col[7:0]``, ``rgb[29:0]`` as {B, G, R} and ``disp[9:0]``. The CoC unit
+adds ``coc[7:0]``, a signed value, and drops ``disp``. A masked beat leaves the CoC unit with RGB 0 and CoC 0,
+whatever its disparity.
+
+Window
+~~~~~~
+
+The window holds TAPS entries. Entry 0 is the newest and entry RADIUS is the centre. The window shifts when a
+beat enters, real, fill or drain, and when a flush shift is due. After the last beat of a row, a flush shift
+is made in each advancing cycle in which no beat enters, up to RADIUS of them, so that the row's last pixels
+reach the centre without waiting for the next row. A flush shift puts an empty entry at entry 0. The
+remaining flush shifts are cancelled as soon as the first beat of the next row enters, and from then on the
+window shifts only with beats until that row ends. The tail of the earlier row is then pushed to the centre
+by the new row's beats, which are masked for it because a row end lies between them.
+
+After each shift the horizontal pass evaluates the centre in the next cycle, provided the centre entry holds a
+beat, real or masked. Tap ``i`` is switched off (``tap_off``) when its entry is empty or masked, or when a row
+end lies between it and the centre. For a newer entry (``i`` < RADIUS) that is an ``eol`` among entries
+``i + 1`` to RADIUS. For an older entry (``i`` > RADIUS) it is an ``eol`` among entries RADIUS + 1 to ``i``.
+The distance of tap ``i`` is always ``abs(i - RADIUS)``. The centre's tag {``sof``, ``eol``, ``rowerr``,
+``mask``, ``col``} travels with the pixel through the pass.
+
+Passes
+~~~~~~
+
+Both passes are instances of ``dof_pass``, generic in TAPS, with a fixed latency of PASS_LATENCY = 15 cycles
+of ``advance``. A pass samples its taps on the edge where ``advance`` and its input valid are both high and
+needs them no longer. Each tap's weight is registered once for each colour channel, because a weight feeds
+three multipliers. The products and the weights are summed in one carry-save tree per channel with a single
+carry-propagate adder at its end. The reciprocal has its own pipeline from the weight-sum register, with the
+channel sums and the centre's CoC carried beside it, because an exact 16-bit reciprocal needs about 3.6 to
+4.5 ns of logic at SS.
+
+The horizontal pass takes its taps from the window. The vertical pass takes them from the line buffer, one
+tap for each slot. The taps of the far group (``GROUP_B``) have a separate partial tree, described under Clock
+gating and power. In the horizontal pass the far group is the taps at distance 4 and beyond. In the vertical
+pass it is the fixed set of slots RADIUS + 1 to TAPS - 1, whose distances change from row to row.
+
+Output slice
+~~~~~~~~~~~~
+
+The output slice is a FIFO of three entries. Its occupancy gives ``advance``, which is registered, and three
+entries leave room for the beats already in flight when ``advance`` falls, so that no beat is lost. With
+``m_axis_tready`` held high the block runs at full rate.
+
+Arithmetic
+----------
+
+The reference model defines every bit, and the model, the RTL and the testbench use exactly the forms below.
+``d`` is the pixel's disparity, ``c_t`` is the CoC of a tap, ``c_c`` is the CoC of the centre, ``k`` is the
+tap's distance and ``v`` is one colour channel of a tap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Quantity
+     - Definition
+   * - active radius
+     - ``R`` is the frame's maximum-radius field. A field of 0 reads as 1, and a field above RADIUS reads as
+       RADIUS.
+   * - product
+     - ``p = (d - focus) * gain``, signed, 19 bits.
+   * - CoC
+     - ``c = sat((p + 32) >>> 6, -4R, 4R)``, an arithmetic shift, which equals
+       ``sat(floor((d - focus) * gain / 64 + 1/2), -4R, 4R)``. It is in quarter pixels and stored as 8-bit two's
+       complement.
+   * - coverage
+     - ``16`` for ``k = 0``, otherwise ``clamp(16 + 4 * (abs(c_t) - 4k), 0, 16)``.
+   * - occlusion
+     - ``16`` for ``c_t >= c_c``, otherwise ``clamp(16 - (((c_c - c_t) * ramp) >> 2), 0, 16)``.
+   * - weight
+     - ``w = coverage * occlusion``, from 0 to 256.
+   * - sums
+     - ``S_ch = sum(w * v_ch)`` for each channel and ``Wsum = sum(w)``, both exact.
+   * - reciprocal
+     - ``r = floor((2^24 - 1) / Wsum)``, 16 bits.
+   * - result
+     - ``min(1023, (S_ch * r + 2^23) >> 24)``.
+
+The centre tap always has weight 256, even when it is masked. A tap other than the centre has weight 0 when it
+is masked (a fill or drain beat), empty (a flush entry), in another row (horizontal pass), or in a slot that
+holds no row of the current frame or is skipped (vertical pass). Therefore ``256 <= Wsum <= 256 * TAPS``.
+
+In the horizontal pass, the taps of the pixel at column ``x`` are the pixels at columns ``x + j`` of the same
+row, for ``j`` from -RADIUS to RADIUS, at distance ``abs(j)``. In the vertical pass, the taps of row ``r`` are
+the horizontal results at the same column in rows ``r + j`` of the same frame, at distance ``abs(j)``. Each
+vertical tap uses that row's stored RGB and CoC, with the centre row's CoC as ``c_c``. Both passes use the
+frame's ramp. The output pixel is the vertical result with the centre's CoC.
+
+These definitions give the following properties, which the implementation relies on.
+
+* A weight needs 9 bits, ``Wsum`` at most 12 bits (3,840), a channel sum 22 bits and the product ``S_ch * r``
+  38 bits.
+* Because ``Wsum >= 256``, ``r`` fits in 16 bits. The error of ``r`` is under 0.3 LSB at full scale.
+* A flat region passes through exactly, whatever the weights. A pixel with only the centre weight keeps its
+  value, since ``(256 * 65535 * v + 2^23) >> 24 = v`` for all ``v`` up to 1023.
+* A tap at distance ``k > 0`` can have nonzero coverage only if ``abs(c_t) >= 4k - 3``. This reach rule decides
+  which line-buffer slots are read, and it means that a horizontal tap at distance 4 or more needs
+  ``abs(c_t) >= 13``.
+* With the reset configuration (gain 0) all CoCs are 0, only the centre has weight, and the image passes
+  through unchanged.
+
+Packets and frames
+------------------
+
+The input stream carries packets, each ending with a beat that has ``tlast``. A packet is a pixel row, a
+configuration beat, an end of frame, or a reserved packet that is dropped. A frame opens with a pixel row
+whose first beat has the start-of-frame bit, and each row of a frame is exactly W beats. The spine sends each
+stripe as its own frame, with a start of frame on its first row and an end-of-frame packet after its last row.
+W includes the overlap columns on both sides of the stripe, which the compositor discards. The output frame
+has exactly as many rows and beats as the input frame.
+
+A row that ends early is completed by the decoder with fill beats, and a row with extra beats loses them up to
+its ``tlast``. Both are flagged on the output row's last beat. At the end of a frame the decoder generates
+RADIUS drain rows of masked beats, at the frame's measured row period, so that the last RADIUS rows leave with
+the same latency as the others. Fill and drain beats carry RGB 0 and CoC 0 and are masked wherever they are
+taps.
+
+A configuration packet is written at once to the decoder's shadow set, which is copied to the decoder's active
+set when a start-of-frame row is taken. Each section that reads a setting keeps a copy of it. The sections
+are the decoder (W, and the copy that the others load from), the CoC unit (focus, gain, radius and
+ramp), the horizontal pass (ramp), and the line buffer with the vertical pass (ramp). Each section loads its
+copy from the section before it, on the same clock edge at which the start-of-frame beat enters the register
+where that section first uses the setting. A new configuration therefore never reaches a pixel of the frame
+before it, drain rows included.
+
+The bit fields, the reset values, the drain schedule and the outcome of each unusual sequence are given in the
+Luverne-DOF interface.
+
+Pipeline
+--------
+
+One registered signal, ``advance``, computed from the output slice's occupancy, enables all stage registers,
+the window shift and the decoder. When ``advance`` is low, all stages hold, so backpressure at the output
+stops the whole pipeline at once. Stage registers load on ``advance & valid_in``, and valid bits load on
+``advance``. Datapath registers have no reset. Valid bits, counters, state and the output slice's control
+registers have a synchronous reset from the reset tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 25 15
+
+   * - Section
+     - Module
+     - Cycles
+   * - input slice and packet decode
+     - ``dof_input_slice``, ``dof_decode``
+     - 1
+   * - CoC (subtract, multiply, round and saturate)
+     - ``dof_coc``
+     - 2
+   * - horizontal window, centre behind the newest entry
+     - ``dof_hwindow``
+     - RADIUS (7)
+   * - horizontal weights
+     - ``dof_pass``
+     - 2
+   * - weight sum, with the channel sums formed beside it
+     - ``dof_pass``
+     - 2
+   * - reciprocal
+     - ``dof_reciprocal``
+     - 8
+   * - normalization multiply, round and clamp
+     - ``dof_normalize``
+     - 3
+   * - line buffer write, fourteen reads and the read register
+     - ``dof_linebuf``, ``dof_sram``
+     - 2
+   * - vertical pass, the same stages as the horizontal pass
+     - ``dof_pass``
+     - 15
+   * - output slice
+     - ``dof_output_slice``
+     - 1
+   * - total beyond RADIUS row times
+     -
+     - 43
+
+The total is planned. The bench measures it as the figure ``latency_extra_cycles`` (see Targets), and the
+measured value will be entered here from the first bench run on the complete RTL. The planned total leaves 13
+cycles to the limit, which are kept for timing. They are not used to absorb the gating logic, which is
+designed into the existing stages.
+
+Line buffer
+-----------
+
+The line buffer has TAPS slots, each a ``fakeram_256x64`` behind ``dof_sram``. A slot holds one row of
+horizontal results, one word for each column. Each horizontal result is registered once (L0) and broadcast to
+all slots. The write slot ``wslot`` writes it at address ``col``, and the other slots read address ``col``
+when their reach allows. The read data are registered (L2). The current row reaches the vertical pass through
+a bypass from L0, so the write slot's tap is the current row and a macro is never read and written in the
+same cycle. ``wslot`` advances after each ``eol`` result, so row ``r + RADIUS`` is written into the slot that
+held row ``r - RADIUS - 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Word bits
+     - Content
+   * - 29:0
+     - RGB of the horizontal result, as {B, G, R}
+   * - 37:30
+     - CoC of the pixel, signed
+   * - 38
+     - mask, set for a fill or drain beat
+   * - 63:39
+     - written as 0 and never read
+
+The slot table keeps, for each slot, a valid bit (the slot holds a row of the current frame), a first-row flag,
+the row error flag and the largest ``abs(CoC)`` of the row's unmasked pixels. All valid bits are cleared when
+the start-of-frame result enters, so the memories need no reset and the first and last RADIUS rows of a frame
+are blurred with fewer taps. For the row being written, slot ``s`` has age ``(wslot - s) mod TAPS`` and
+distance ``k = abs(age - RADIUS)``. The centre is the slot of age RADIUS. A slot is read when it is valid and
+either ``k = 0`` or its largest ``abs(CoC)`` is at least ``4k - 3``. Otherwise its ``ce`` stays low, its read
+register stays gated, and its skip bit is set, which gives its tap weight 0.
+
+A vertical result is a real output beat only if the centre slot is valid, so the results for rows above the
+frame are discarded. The output tag is {``sof``, ``eol``, ``rowerr``, ``col``}. ``sof`` is set when the centre
+row is the frame's first row and ``col`` is 0, and ``rowerr`` is the centre row's flag, on ``eol``.
+
+During a stall the macros get the address whose data are on ``rd_out``, with ``ce`` held and ``we`` low, so the
+read repeats and no column is lost. The macro drives X on ``rd_out`` after an edge without ``ce``, which the
+re-read avoids. The platform's simulation model of ``fakeram_256x64`` ORs new data into the old word, so the
+project has its own model with plain writes and X after an edge without ``ce``, and all simulations use it.
+
+Clock gating and power
+----------------------
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` inside ``dof_clock_gate`` (pins CLK, ENA, SE and GCLK), with SE on
+``scan_en``. Every register group sits behind a gate that is enabled in the cycle before the edge by its stage
+valid and ``advance``. Each pass also has a unit gate above its stage gates, enabled by the pass's input valid
+or any valid inside the pass, so that it is open on the edge that captures the first pixel after an idle time.
+Nearly all flops sit behind a gate, and their share is one of the targets. An idle block clocks only the root
+of the tree, the control registers and the two slices.
+
+The SRAM clock pins hang below one gate of their own, enabled while a horizontal result is leaving the pass,
+waiting in L0 or being read. It therefore stays open through a stall, which the re-read needs, and closes when
+the line buffer is idle.
+
+Gating by stage alone does not reach the partial-load target, because the window, the read registers and the
+reciprocal and normalization pipelines would still clock on every beat. Four gates therefore depend on the
+data.
+
+1. Operand isolation. A tap's RGB operand register loads only when its weight is nonzero. A weight register
+   that goes to zero loads the zero once and then holds it unclocked, so a tap without weight keeps its
+   multipliers still.
+2. Far group. The far taps have a separate partial tree and registers, gated as one whenever all their weights
+   are zero. In the partial-load scene no CoC reaches 13, so the horizontal far group stays gated.
+3. Centre-only bypass. A pixel whose only nonzero weight is the centre's takes a narrow bypass of the same
+   length, which is exact by the identity under Arithmetic. The reciprocal, normalization and carried-sum
+   registers stay gated for it.
+4. Reach tags. A line-buffer slot whose row cannot reach the centre at its distance is not read, and its read
+   register stays gated.
+
+A gated register holds the data of an earlier pixel or row. Every gated slot read and the gated far group
+therefore carry a skip bit that forces their weights and partial sums to zero, so that stale data never reach
+a sum.
+
+Power is measured at TT on the routed netlist with extracted parasitics and the bench's activity, as
+standard-cell power, which is the total less the macros. The full load is the workload run, with all pixels
+out of focus, CoC spread over the whole range, random RGB and the sink always ready. The idle load is 20,000
+cycles with ``s_axis_tvalid`` low after a drained frame. The partial load is a scene with half the pixels at
+CoC 0 and the rest at ``abs(CoC) <= 12``. The power note gives the idle and partial ratios, and the same ratios
+with the SRAMs included.
+
+Scan and reset
+--------------
+
+Every flop is a scan flop, ``SDFHx1_ASAP7_75t_R``, stitched by placement after a first global placement into
+16 chains whose lengths differ by one flop at most. The cell has only QN, so each chain inverts the data at
+each stage. The SRAMs are not scanned. ``scan_en`` drives the shift enable of the flops and the SE pin of the
+clock gates, so all gates are open in shift. The RTL carries the scan ports, and the chains are inserted by
+the layout flow. A scan shift simulation runs through each chain.
+
+``core_rst_n`` is registered at the port and passes through two more register levels of ``dof_reset``, whose
+leaves drive the synchronous reset of the control registers only. All leaves are at the same depth, so all
+control registers are reset on the same edges. The datapath registers have no reset, and valid bits mask them.
+The output slice's valid, ``tlast`` and ``tuser`` registers are reset, so no control output is unknown after
+reset in four-state simulation. ``s_axis_tready`` and ``m_axis_tvalid`` stay low until the last reset stage
+releases. The timing of the reset at the ports is given in the Luverne-DOF interface.
+
+Physical plan
+-------------
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The outline is a 2:1 rectangle with its long edge south, sized for 62% utilization (standard cells and macros
+over the core) at the first placement, and frozen at RTL freeze. The core lies 1.08 um (four rows) inside the
+die on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Planned quantity
+     - Value
+   * - standard cells
+     - about 77,000, about 8,500 um²
+   * - macros
+     - 15 of 16.72 x 42.0 um, 10,534 um²
+   * - cells and macros
+     - 19,034 um²
+   * - core at 62%
+     - 30,700 um², about 249 x 123.4 um
+   * - die
+     - about 251 x 125.5 um
+
+These are planned figures. At the first synthesis the cells are counted with the settings that the sign-off
+flow uses (multi-Vt, timing-driven mapping, kept registers and clock gates), and TAPS is set within 7 to 17 to
+come nearest 77,000 cells. The macro count follows TAPS. The settings and the count are recorded in runs/. If
+the count is still far off, the planned size is corrected here, and nothing is padded or cut. The measured
+cell count, cell area and outline of the first synthesis will replace the table above.
+
+Floorplan
+~~~~~~~~~
+
+The macros stand in a band along the north edge of the core, away from the pin edge, in stacks of two. A stack
+is two macros one above the other, 1.08 um apart, so the band is 85.1 um deep. Neighbouring stacks are
+mirrored (MY on the west, R0 on the east), so that their pin edges face one shared channel. The channels are
+15 um wide and hold tapped rows of cells, where the read registers and the input buffers of the four macros
+beside each channel are placed. Each macro has a keep-out of 1.08 um for cells on all its edges, and the back
+edges of neighbouring pairs are 2.16 um apart, the width of two keep-outs. The eight stacks form four pairs,
+and the east stack of the east pair holds the fifteenth macro alone at the top. The band is about 200 um wide
+and centred, which leaves about 24 um of rows at each end.
+
+::
+
+   north
+   +-----------------------------------------------------------------------+
+   |      +--+   +--+ +--+   +--+ +--+   +--+ +--+   +--+                  |
+   |      |MY|ch |R0| |MY|ch |R0| |MY|ch |R0| |MY|ch |R0|                  |
+   |      +--+   +--+ +--+   +--+ +--+   +--+ +--+   +--+                  |
+   |      |MY|ch |R0| |MY|ch |R0| |MY|ch |R0| |MY|ch                       |
+   |      +--+   +--+ +--+   +--+ +--+   +--+ +--+                         |
+   |                                                                       |
+   |  decoder, CoC, window,       vertical pass          output slice      |
+   |  horizontal pass             (L0 above it)                            |
+   +-----------------------------------------------------------------------+
+     s_axis                   clock, reset, scan                 m_axis
+   south, all pins
+
+The horizontal pass sits in the south-west, beside the input pins, together with the decoder, the CoC unit and
+the window. The vertical pass sits south of the middle of the band, where the fourteen read buses meet, and
+the output slice sits in the south-east beside the output pins. The write bus (address, data and the fifteen
+write enables) is broadcast from L0, which is placed by the middle of the band. The region south of the band
+is about 38 um deep, and the channels and the ends of the band take the rest of the cells. The cells then fill
+about 44% of the area that the macros leave free.
+
+Pins
+~~~~
+
+All 126 signal pins are on the south edge, on M5, at a pitch of 1.92 um and centred on the edge. They follow
+the spine's bit order, with the input stream first, then the output stream, and the LSB of each bus at the west
+end. The clock, reset and scan group lies between the two streams, at the middle of the edge. The project
+writes the pin order file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 15 15
+
+   * - Order
+     - Pins, west to east
+     - Count
+     - Positions
+   * - 1
+     - ``s_axis_tdata[0]`` to ``s_axis_tdata[39]``
+     - 40
+     - 1 to 40
+   * - 2
+     - ``s_axis_tuser[0]`` to ``s_axis_tuser[2]``
+     - 3
+     - 41 to 43
+   * - 3
+     - ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+     - 3
+     - 44 to 46
+   * - 4
+     - ``core_clk``, ``core_rst_n``, ``scan_en``
+     - 3
+     - 47 to 49
+   * - 5
+     - ``scan_in[0]`` to ``scan_in[15]``
+     - 16
+     - 50 to 65
+   * - 6
+     - ``scan_out[0]`` to ``scan_out[15]``
+     - 16
+     - 66 to 81
+   * - 7
+     - ``m_axis_tdata[0]`` to ``m_axis_tdata[39]``
+     - 40
+     - 82 to 121
+   * - 8
+     - ``m_axis_tuser[0]``, ``m_axis_tuser[1]``
+     - 2
+     - 122 to 123
+   * - 9
+     - ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - 3
+     - 124 to 126
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals and the clock route on M1 to M7. M8 and M9 carry only power. The grid uses the cells' M1 rails, via
+stacks up to straps on M8 (horizontal) and M9 (vertical), and a macro grid that joins the macros' M4 supply pins
+to the straps above them. The width and pitch of the straps are set by the power-grid script and checked with
+the IR analysis.
+
+Static IR drop on each supply net is analysed with feed points on the M9 straps at a 50 um pitch in both
+directions, on a lattice centred on the die, with one point of each net at each lattice position (fifteen for
+each net at the planned size). The block has no pads and is fed by the SoC's grid at discrete
+points. Feeding each strap along its whole length would make the straps ideal and hide the drop in the block's
+mesh and via stacks. The limit under Targets is the block's share, and the SoC's drop to these points comes
+on top.
+
+The SRAM's Liberty charges 1.345 pJ on each clock edge, rising and falling, which is about 3.6 mW at 1.35 GHz,
+plus 0.13 mW of leakage. That is above the 1.5 mW given for analysis. The analysis uses the Liberty figure
+with no extra macro power, which is conservative, and the grid is sized for about 3.8 mW a macro, 56 mW for
+the fifteen. Most of the current is therefore drawn in the macro band.
+
+Clocking
+--------
+
+``core_clk`` is the only clock. The block is timed at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
+in two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Mode
+     - ``scan_en``
+     - Period
+     - Use
+   * - func
+     - held at 0
+     - 740.7 ps (1.35 GHz)
+     - function
+   * - shift
+     - held at 1
+     - 10 ns (100 MHz)
+     - scan shift, every clock gate open
+
+The clock uncertainty is 22 ps for setup and 8 ps for hold in both modes. On-chip variation is a 5% derate,
+early and late, on cells and nets. The SRAM has a typical timing view only, so its delays take a 10% derate.
+No timing exceptions are planned.
+
+Stage budget
+~~~~~~~~~~~~
+
+The budget of one stage at SS, with the flop figures read from the RVT Liberty at a clock slew of 40 ps and a
+load of 3 fF, is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Item
+     - ps
+   * - period
+     - 740.7
+   * - setup uncertainty
+     - -22
+   * - clock to QN of ``SDFHx1_ASAP7_75t_R``
+     - about -105
+   * - setup of ``SDFHx1_ASAP7_75t_R``
+     - about -30
+   * - 5% derate on about 150 ps of unshared clock path, at launch and capture
+     - about -15
+   * - left for logic and wires, derated
+     - about 569
+   * - the same at nominal SS delay (divided by 1.05)
+     - about 540
+
+About 540 ps is some 18 FO4 delays at SS, where an INVx1 with a fan-out of four takes about 30 ps. Eight
+reciprocal stages give about 4.3 ns, within the 3.6 to 4.5 ns that the reciprocal needs. A clock gate's enable
+has less time, since the gate's setup is about 60 ps and the gate's clock arrives ahead of its leaves by the
+insertion delay of its sub-tree. The registered ``advance`` reaches each gate's enable within one cycle.
+
+Clock tree
+~~~~~~~~~~
+
+The tree starts at the ``core_clk`` pin on the south edge. Each clock gate is placed at the root of its
+group's sub-tree, and the unit gates of the passes above their stage gates. The port registers of both streams
+hang on ordinary leaves, so that their arrival lies near the mean arrival of the registers, from which the port
+budgets count. The flops and the clock tree use one threshold flavour.
+
+The SRAM inputs need 50 ps of hold at all corners. The SRAM clock pins are therefore an early branch of the
+tree, taken off near the root with their gate at its head and routed up the channels, and planned to arrive
+about 80 ps before the mean arrival of the registers at SS. The early edge covers the hold of the write and
+address paths without rows of hold buffers at the macro pins, and it gives the read path the same time in
+addition. The read path then has the SRAM's 218 ps clock-to-output, 240 ps with its derate, and about 560 ps
+for the wires and the read register's setup, of which 80 ps come from the early edge.
+
+Throughput and latency
+----------------------
+
+The block takes and gives one pixel per cycle, 1.35 Gpixel/s. A 4K120 stream in stripes of at most 256 columns
+with 7 columns of overlap on each side fits as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Quantity
+     - Value
+   * - visible columns per line
+     - 3,840
+   * - stripes per line, visible columns each
+     - 16, 240
+   * - W, with the overlap
+     - 254
+   * - rows per stripe frame, with the drain
+     - 2,160 + 7
+   * - beat cycles per video frame
+     - 16 x 2,167 x 254 = 8,806,688
+   * - per second at 120 frames
+     - 1.057 x 10^9
+   * - share of 1.35 x 10^9 cycles
+     - 78.3%
+
+The remaining 21.7% covers blanking, the packet beats and the gaps between rows. At 120 frames a second the
+spine may spread its rows up to a row period of 324 cycles.
+
+The latency follows from the table under Pipeline. A pixel of row ``r`` leaves the planned 43 cycles after
+the input pixel of row ``r + RADIUS`` at the same column, which is RADIUS row periods plus 43 cycles after its
+own input. This holds without stalls, with the beats of each row back to back and a constant row period, for
+all rows of the frame including the drained rows, provided the end of frame arrives as the Luverne-DOF
+interface requires.
+
+Targets
+-------
+
+The bench prints ``FIGURE pixels_per_kcycle N``, which is 1000 times the pixel beats taken over the cycles
+from the first to the last pixel beat of the workload's frame, rounded, with rows back to back and the sink
+always ready. It also prints ``FIGURE latency_extra_cycles N``, the largest over all pixels of output cycle
+minus input cycle minus RADIUS times the row period. The gaps run asserts that this latency is the same for
+every pixel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 24 16
+
+   * - Target
+     - Limit
+     - Measured by
+     - Measured
+   * - setup at SS with OCV
+     - slack >= 0 in func
+     - sign-off timing
+     - not yet run
+   * - hold at SS and FF
+     - slack >= 0
+     - sign-off timing
+     - not yet run
+   * - throughput
+     - ``pixels_per_kcycle`` >= 1000
+     - workload run
+     - not yet run
+   * - latency beyond RADIUS row times
+     - ``latency_extra_cycles`` <= 56
+     - workload and gaps runs
+     - not yet run
+   * - idle power
+     - <= 15% of full load
+     - power ratios on the routed netlist
+     - not yet run
+   * - partial-load power
+     - <= 50% of full load
+     - power ratios on the routed netlist
+     - not yet run
+   * - flops behind clock gates
+     - >= 90%
+     - synthesized netlist
+     - not yet run
+   * - SLVT cells
+     - <= 35%
+     - routed netlist
+     - not yet run
+   * - static IR drop
+     - <= 3% on each net
+     - sign-off IR analysis
+     - not yet run
+
+The measured column will be filled from the first routed run and kept up to date with the run table in runs/.
