@@ -23,7 +23,6 @@ module dof_coc #(
   output logic        out_valid,
   output logic        out_sof,
   output logic        out_eol,
-  output logic        out_mask,
   output logic        out_rowerr,
   output logic [7:0]  out_col,
   output logic [29:0] out_rgb,
@@ -157,7 +156,6 @@ module dof_coc #(
   always_ff @(posedge tag2_gclk) begin
     out_sof    <= product_sof;
     out_eol    <= product_eol;
-    out_mask   <= product_mask;
     out_rowerr <= product_rowerr;
     out_col    <= product_col;
     out_coc    <= coc_next;

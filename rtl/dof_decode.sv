@@ -85,6 +85,7 @@ module dof_decode #(
   logic        take;
   logic        real_beat;
   logic        drain_due;
+  logic        draining;
   logic        drain_beat;
   logic        emit;
   logic        beat_eol;
@@ -94,7 +95,9 @@ module dof_decode #(
   assign take       = in_ready & in_valid;
   assign real_beat  = take & (row_start | (state == ROW));
   assign drain_due  = period_count >= period;
-  assign drain_beat = advance & (state == DRAIN) & (drain_busy | drain_due);
+  // the first drain beat may leave in the cycle that decodes the packet ending the frame
+  assign draining   = (state == DRAIN) | frame_end;
+  assign drain_beat = advance & draining & (drain_busy | drain_due);
   assign emit       = real_beat | (advance & (state == FILL)) | drain_beat;
 
   // the first row of a frame already follows the new width, and starts at column 0
@@ -137,8 +140,7 @@ module dof_decode #(
               state <= ROW;
             end
           end else if (frame_end) begin
-            state      <= DRAIN;
-            drain_rows <= 4'd0;
+            state <= DRAIN;
           end
         end
 
@@ -158,19 +160,19 @@ module dof_decode #(
           end
         end
 
-        DRAIN: begin
-          if (drain_beat) begin
-            drain_busy <= ~beat_eol;
-            if (beat_eol) begin
-              drain_rows <= drain_rows + 4'd1;
-              if (drain_last_row) begin
-                state      <= IDLE;
-                frame_open <= 1'b0;
-              end
-            end
-          end
-        end
+        default: ;
       endcase
+
+      if (drain_beat) begin
+        drain_busy <= ~beat_eol;
+        if (beat_eol & drain_last_row) begin
+          state      <= IDLE;
+          frame_open <= 1'b0;
+          drain_rows <= 4'd0;
+        end else if (beat_eol) begin
+          drain_rows <= drain_rows + 4'd1;
+        end
+      end
     end
   end
 

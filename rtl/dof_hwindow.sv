@@ -9,7 +9,6 @@ module dof_hwindow #(
   input  logic               in_valid,
   input  logic               in_sof,
   input  logic               in_eol,
-  input  logic               in_mask,
   input  logic               in_rowerr,
   input  logic [7:0]         in_col,
   input  logic [29:0]        in_rgb,
@@ -23,14 +22,13 @@ module dof_hwindow #(
   output logic [8*TAPS-1:0]  tap_coc,
   output logic [30*TAPS-1:0] tap_rgb,
   output logic [3:0]         ramp,
-  output logic [11:0]        tag
+  output logic [10:0]        tag
 );
 
   localparam int RADIUS = (TAPS - 1) / 2;
 
-  logic [TAPS-1:0] entry_valid;
-  logic [TAPS-1:0] entry_mask;
-  logic [TAPS-1:0] entry_eol;
+  logic [TAPS-2:0] entry_valid;
+  logic [TAPS-2:0] entry_eol;
   logic [29:0]     entry_rgb [TAPS];
   logic [7:0]      entry_coc [TAPS];
   logic [RADIUS:0] entry_sof;
@@ -43,11 +41,13 @@ module dof_hwindow #(
   logic            shift_due;
   logic            shift;
   logic [TAPS-1:0] next_valid;
+  logic [TAPS-1:0] next_eol;
 
   assign flush      = (flush_left != 4'd0) & ~in_valid;
   assign shift_due  = in_valid | flush;
   assign shift      = advance & shift_due;
-  assign next_valid = {entry_valid[TAPS-2:0], in_valid};
+  assign next_valid = {entry_valid, in_valid};
+  assign next_eol   = {entry_eol, in_eol};
 
   // a beat that is not a row end cancels the flush still due from the row before
   always_ff @(posedge clk) begin
@@ -63,7 +63,7 @@ module dof_hwindow #(
       end
       pass_valid <= shift_due & next_valid[RADIUS];
       if (shift_due) begin
-        entry_valid <= next_valid;
+        entry_valid <= next_valid[TAPS-2:0];
       end
     end
   end
@@ -72,15 +72,15 @@ module dof_hwindow #(
   logic [TAPS-1:0] entry_gclk;
 
   for (genvar i = 0; i < TAPS; i++) begin : g_entry
-    logic [39:0] word;
-    logic [39:0] word_in;
+    logic [37:0] word;
+    logic [37:0] word_in;
     logic        load;
 
     if (i == 0) begin : g_first
-      assign word_in = {in_mask, in_eol, in_coc, in_rgb};
+      assign word_in = {in_coc, in_rgb};
       assign load    = advance & in_valid;
     end else begin : g_next
-      assign word_in = {entry_mask[i-1], entry_eol[i-1], entry_coc[i-1], entry_rgb[i-1]};
+      assign word_in = {entry_coc[i-1], entry_rgb[i-1]};
       assign load    = shift & entry_valid[i-1];
     end
 
@@ -95,10 +95,19 @@ module dof_hwindow #(
       word <= word_in;
     end
 
-    assign entry_mask[i] = word[39];
-    assign entry_eol[i]  = word[38];
-    assign entry_coc[i]  = word[37:30];
-    assign entry_rgb[i]  = word[29:0];
+    assign entry_coc[i] = word[37:30];
+    assign entry_rgb[i] = word[29:0];
+
+    // row end, not needed in the oldest entry, which leaves at the next shift
+    if (i < TAPS - 1) begin : g_row_end
+      logic row_end;
+
+      always_ff @(posedge entry_gclk[i]) begin
+        row_end <= next_eol[i];
+      end
+
+      assign entry_eol[i] = row_end;
+    end
 
     // centre tag, needed up to the centre only
     if (i <= RADIUS) begin : g_tag
@@ -140,17 +149,15 @@ module dof_hwindow #(
   end
 
   // tap masks, formed from the window as it will stand after the shift
-  logic [TAPS-1:0] next_mask;
   logic [TAPS-1:0] next_row_end;
   logic [TAPS-1:0] next_off;
   logic            off_gclk;
 
-  assign next_mask    = {entry_mask[TAPS-2:0], in_mask};
-  assign next_row_end = next_valid & {entry_eol[TAPS-2:0], in_eol};
+  assign next_row_end = next_valid & next_eol;
 
   always_comb begin
     for (int i = 0; i < TAPS; i++) begin
-      next_off[i] = ~next_valid[i] | next_mask[i];
+      next_off[i] = ~next_valid[i];
       if (i < RADIUS) begin
         for (int j = i + 1; j <= RADIUS; j++) begin
           next_off[i] = next_off[i] | next_row_end[j];
@@ -186,6 +193,6 @@ module dof_hwindow #(
   end
 
   // centre tag to the horizontal pass
-  assign tag = {entry_sof[RADIUS], entry_eol[RADIUS], entry_rowerr[RADIUS], entry_mask[RADIUS], entry_col[RADIUS]};
+  assign tag = {entry_sof[RADIUS], entry_eol[RADIUS], entry_rowerr[RADIUS], entry_col[RADIUS]};
 
 endmodule

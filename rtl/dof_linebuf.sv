@@ -12,7 +12,6 @@ module dof_linebuf #(
   input  logic                in_sof,
   input  logic                in_eol,
   input  logic                in_rowerr,
-  input  logic                in_mask,
   input  logic [7:0]          in_col,
   input  logic [3:0]          in_ramp,
 
@@ -58,7 +57,6 @@ module dof_linebuf #(
   logic                  gclk0;
   logic [29:0]           rgb0;
   logic [7:0]            coc0;
-  logic                  mask0;
   logic                  sof0;
   logic                  eol0;
   logic                  rowerr0;
@@ -88,7 +86,6 @@ module dof_linebuf #(
   always_ff @(posedge gclk0) begin
     rgb0       <= in_rgb;
     coc0       <= in_coc;
-    mask0      <= in_mask;
     sof0       <= in_sof;
     eol0       <= in_eol;
     rowerr0    <= in_rowerr;
@@ -202,7 +199,7 @@ module dof_linebuf #(
   assign sram_ce   = advance ? access_ce : last_ce;
   assign sram_we   = write_slot & {TAPS{table_write}};
   assign sram_addr = advance ? col0 : last_addr;
-  assign sram_wd   = {25'd0, mask0, coc0, rgb0};
+  assign sram_wd   = {26'd0, coc0, rgb0};
 
   dof_clock_gate u_gate_access (
     .clk     (clk),
@@ -232,7 +229,6 @@ module dof_linebuf #(
   logic            gclk1;
   logic [29:0]     rgb1;
   logic [7:0]      coc1;
-  logic            mask1;
   logic [TAPS-1:0] read1;
   logic [TAPS-1:0] write_slot1;
   logic            sof1;
@@ -261,7 +257,6 @@ module dof_linebuf #(
   always_ff @(posedge gclk1) begin
     rgb1        <= rgb0;
     coc1        <= coc0;
-    mask1       <= mask0;
     read1       <= write_slot | row_read;
     write_slot1 <= write_slot;
     sof1        <= first_pending;
@@ -286,13 +281,7 @@ module dof_linebuf #(
   // l2: read data registered at the macros, current row in the write slot's tap
   logic            valid2;
   logic            gclk2;
-  logic [TAPS-1:0] off1;
   distances_t      distance2;
-
-  always_comb begin
-    for (int s = 0; s < TAPS; s++)
-      off1[s] = ~read1[s] | (write_slot1[s] ? mask1 : sram_rd[s][38]);
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -309,7 +298,7 @@ module dof_linebuf #(
   );
 
   always_ff @(posedge gclk2) begin
-    tap_off    <= off1;
+    tap_off    <= ~read1;
     center     <= center_slot(write_slot1);
     distance2  <= slot_distances(write_slot1);
     out_sof    <= sof1;

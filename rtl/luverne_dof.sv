@@ -1,5 +1,5 @@
 module luverne_dof #(
-  parameter int TAPS = 15
+  parameter int TAPS = 17
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -120,7 +120,6 @@ module luverne_dof #(
   logic        coc_valid;
   logic        coc_sof;
   logic        coc_eol;
-  logic        coc_mask;
   logic        coc_rowerr;
   logic [7:0]  coc_col;
   logic [29:0] coc_rgb;
@@ -149,7 +148,6 @@ module luverne_dof #(
     .out_valid  (coc_valid),
     .out_sof    (coc_sof),
     .out_eol    (coc_eol),
-    .out_mask   (coc_mask),
     .out_rowerr (coc_rowerr),
     .out_col    (coc_col),
     .out_rgb    (coc_rgb),
@@ -165,7 +163,7 @@ module luverne_dof #(
   logic [8*TAPS-1:0]  window_coc;
   logic [30*TAPS-1:0] window_rgb;
   logic [3:0]         window_ramp;
-  logic [11:0]        window_tag;
+  logic [10:0]        window_tag;
 
   dof_hwindow #(
     .TAPS (TAPS)
@@ -177,7 +175,6 @@ module luverne_dof #(
     .in_valid   (coc_valid),
     .in_sof     (coc_sof),
     .in_eol     (coc_eol),
-    .in_mask    (coc_mask),
     .in_rowerr  (coc_rowerr),
     .in_col     (coc_col),
     .in_rgb     (coc_rgb),
@@ -198,12 +195,12 @@ module luverne_dof #(
   logic        row_valid;
   logic [29:0] row_rgb;
   logic [7:0]  row_coc;
-  logic [15:0] row_tag;
+  logic [14:0] row_tag;
 
   dof_pass #(
     .TAPS    (TAPS),
     .GROUP_B (far_taps()),
-    .TAG_W   (16)
+    .TAG_W   (15)
   ) u_horizontal (
     .clk       (core_clk),
     .rst_n     (rst_n[4]),
@@ -243,12 +240,11 @@ module luverne_dof #(
     .in_valid   (row_valid),
     .in_rgb     (row_rgb),
     .in_coc     (row_coc),
-    .in_sof     (row_tag[11]),
-    .in_eol     (row_tag[10]),
-    .in_rowerr  (row_tag[9]),
-    .in_mask    (row_tag[8]),
+    .in_sof     (row_tag[10]),
+    .in_eol     (row_tag[9]),
+    .in_rowerr  (row_tag[8]),
     .in_col     (row_tag[7:0]),
-    .in_ramp    (row_tag[15:12]),
+    .in_ramp    (row_tag[14:11]),
     .out_valid  (column_valid),
     .tap_off    (column_off),
     .center     (column_center),
