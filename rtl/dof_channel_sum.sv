@@ -15,7 +15,7 @@ module dof_channel_sum #(
   // Each tap adds occlusion * value, where the value already holds RGB * coverage. An occlusion of 16 has
   // bits 3 to 0 clear, so the rows of bits 3 and 4 never overlap and are ORed into one row.
   localparam int ROWS_PER_TAP = 4;
-  localparam int TREE_LEVELS = 6;
+  localparam int TREE_LEVELS = 5;
 
   function automatic int member_count(input logic in_group);
     int count;
@@ -66,11 +66,62 @@ module dof_channel_sum #(
     return live;
   endfunction
 
+  localparam logic [ROWS_PER_TAP*WIDTH-1:0] TAP_LIVE = tap_live();
+
+  // Live bits of a group tree's registered rows, from the same reduction as in the tree. The merge takes them
+  // as its own live mask, so that it gets no register for a bit that only dead inputs feed.
+  function automatic logic [4*TAPS*WIDTH-1:0] group_live(input int taps, input int out_rows);
+    logic [WIDTH-1:0] live [4*TAPS];
+    logic [WIDTH-1:0] next [4*TAPS];
+    logic [WIDTH-1:0] both;
+    logic [4*TAPS*WIDTH-1:0] out;
+    int count;
+    int groups;
+    for (int row = 0; row < 4 * TAPS; row++) begin
+      live[row] = row < ROWS_PER_TAP * taps ? TAP_LIVE[(row%ROWS_PER_TAP)*WIDTH +: WIDTH] : '0;
+      next[row] = '0;
+    end
+    count = ROWS_PER_TAP * taps;
+    while (count > out_rows) begin
+      groups = count / 3;
+      for (int group = 0; group < groups; group++) begin
+        both = (live[3*group] & live[3*group+1]) | (live[3*group] & live[3*group+2]) | (live[3*group+1] & live[3*group+2]);
+        next[2*group] = live[3*group] | live[3*group+1] | live[3*group+2];
+        next[2*group+1] = both << 1;
+      end
+      for (int rest = 0; rest < count % 3; rest++) begin
+        next[2*groups+rest] = live[3*groups+rest];
+      end
+      count = 2 * groups + count % 3;
+      for (int row = 0; row < count; row++) begin
+        live[row] = next[row];
+      end
+    end
+    out = '0;
+    for (int row = 0; row < count; row++) begin
+      out[row*WIDTH +: WIDTH] = live[row];
+    end
+    return out;
+  endfunction
+
   localparam int COUNT_A = member_count(1'b0);
   localparam int COUNT_B = member_count(1'b1);
   localparam int ROWS_A = COUNT_A > 0 ? rows_left(COUNT_A * ROWS_PER_TAP) : 0;
   localparam int ROWS_B = COUNT_B > 0 ? rows_left(COUNT_B * ROWS_PER_TAP) : 0;
-  localparam logic [ROWS_PER_TAP*WIDTH-1:0] TAP_LIVE = tap_live();
+
+  function automatic logic [(ROWS_A+ROWS_B)*WIDTH-1:0] merge_live();
+    logic [4*TAPS*WIDTH-1:0] live_a;
+    logic [4*TAPS*WIDTH-1:0] live_b;
+    logic [(ROWS_A+ROWS_B)*WIDTH-1:0] live;
+    live_a = group_live(COUNT_A, ROWS_A);
+    live_b = group_live(COUNT_B, ROWS_B);
+    for (int k = 0; k < (ROWS_A + ROWS_B) * WIDTH; k++) begin
+      live[k] = k < ROWS_A * WIDTH ? live_a[k] : live_b[k-ROWS_A*WIDTH];
+    end
+    return live;
+  endfunction
+
+  localparam logic [(ROWS_A+ROWS_B)*WIDTH-1:0] MERGE_LIVE = merge_live();
 
   // partial products
   logic [TAPS-1:0][ROWS_PER_TAP*WIDTH-1:0] tap_rows;
@@ -144,6 +195,7 @@ module dof_channel_sum #(
     .ROWS       (ROWS_A + ROWS_B),
     .WIDTH      (WIDTH),
     .OUT_ROWS   (2),
+    .LIVE       (MERGE_LIVE),
     .REGISTERED (1'b1)
   ) u_merge (
     .clk    (merge_clk),

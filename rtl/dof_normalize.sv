@@ -1,12 +1,13 @@
 module dof_normalize #(
   parameter int SUM_W = 20
 ) (
+  input  logic operand_clk,
   input  logic product_clk,
   input  logic result_clk,
   input  logic bypass,
   input  logic [9:0] bypass_value,
   input  logic [SUM_W-1:0] sum,
-  input  logic [15:0] reciprocal,
+  input  logic [23:0] reciprocal,
   output logic [9:0] result
 );
 
@@ -14,26 +15,42 @@ module dof_normalize #(
   // Wsum * r < 2^24, so the result never passes 1023. The clamp is therefore left out, and bits above 31 are
   // not formed.
   localparam int WIDTH = 32;
-  localparam int ROWS = 17;
+  localparam int DIGITS = 8;
+  localparam int ROWS = DIGITS + 1;
+  localparam int TRIPLE_W = SUM_W + 2;
 
   function automatic logic [ROWS*WIDTH-1:0] row_live();
     logic [ROWS*WIDTH-1:0] live;
     live = '0;
-    for (int j = 0; j < 16; j++) begin
-      live[j*WIDTH +: WIDTH] = WIDTH'({SUM_W{1'b1}}) << j;
+    for (int k = 0; k < DIGITS; k++) begin
+      live[k*WIDTH +: WIDTH] = WIDTH'({TRIPLE_W{1'b1}}) << (2 * k);
     end
-    live[16*WIDTH +: WIDTH] = WIDTH'(1) << 21;
+    live[DIGITS*WIDTH +: WIDTH] = WIDTH'(1) << 21;
     return live;
   endfunction
+
+  // one and three times the sum, for radix-4 digits of the reciprocal
+  logic [SUM_W-1:0] single;
+  logic [TRIPLE_W-1:0] triple;
+
+  always_ff @(posedge operand_clk) begin
+    single <= sum;
+    triple <= TRIPLE_W'(sum) + TRIPLE_W'({sum, 1'b0});
+  end
 
   // partial products and rounding
   logic [ROWS*WIDTH-1:0] rows;
 
-  for (genvar j = 0; j < 16; j++) begin : g_row
-    assign rows[j*WIDTH +: WIDTH] = WIDTH'({SUM_W{reciprocal[j]}} & sum) << j;
+  for (genvar k = 0; k < DIGITS; k++) begin : g_digit
+    logic [2:0] select;
+    logic [TRIPLE_W-1:0] multiple;
+
+    assign select = reciprocal[3*k +: 3];
+    assign multiple = ({TRIPLE_W{select[0]}} & TRIPLE_W'(single)) | ({TRIPLE_W{select[1]}} & TRIPLE_W'({single, 1'b0})) | ({TRIPLE_W{select[2]}} & triple);
+    assign rows[k*WIDTH +: WIDTH] = WIDTH'(multiple) << (2 * k);
   end
 
-  assign rows[16*WIDTH +: WIDTH] = WIDTH'(1) << 21;
+  assign rows[DIGITS*WIDTH +: WIDTH] = WIDTH'(1) << 21;
 
   // carry-save product
   logic [2*WIDTH-1:0] product_pair;

@@ -30,9 +30,7 @@ module dof_pass #(
     return count;
   endfunction
 
-  // Stage 1 forms coverage and occlusion distance, 2 the occlusion and the scaled operands, 3 the partial
-  // trees, 4 the merge and Wsum, 5 to 12 the reciprocal (5 also adds the channel sums), 13 the carry-save
-  // product and 14 the rounded result.
+  // pipeline stages
   localparam int RECIP_FIRST = 5;
   localparam int RECIP_STAGES = 8;
   localparam int PRODUCT_STAGE = RECIP_FIRST + RECIP_STAGES;
@@ -47,6 +45,7 @@ module dof_pass #(
   logic [PASS_LATENCY:1] load;
   logic unit_enable;
   logic unit_clk;
+  logic [PASS_LATENCY:1] stage_clk;
 
   assign load = {PASS_LATENCY{advance}} & {valid[PASS_LATENCY-1:1], in_valid};
   assign out_valid = valid[PASS_LATENCY];
@@ -80,49 +79,55 @@ module dof_pass #(
   end
 
   // stages 1 and 2: taps
-  logic [PASS_LATENCY:1] stage_clk;
   logic [TAPS-1:0] center_held;
   logic [TAPS-1:0] nonzero;
-  logic [29:0] rgb_held [TAPS];
   logic [3*TAPS-1:0] coverage;
   logic [15*TAPS-1:0] occlusion;
   logic [36*TAPS-1:0] operand;
 
   for (genvar i = 0; i < TAPS; i++) begin : g_tap
     dof_tap_weight u_tap (
-      .clk         (unit_clk),
-      .scan_en     (scan_en),
-      .first_clk   (stage_clk[1]),
-      .first_load  (load[1]),
-      .second_load (load[2]),
-      .center      (center[i]),
-      .tap_off     (tap_off[i]),
-      .distance    (tap_dist[4*i +: 4]),
-      .coc         (tap_coc[8*i +: 8]),
-      .rgb         (tap_rgb[30*i +: 30]),
-      .center_coc  (center_coc),
-      .ramp        (ramp),
-      .center_held (center_held[i]),
-      .rgb_held    (rgb_held[i]),
-      .nonzero     (nonzero[i]),
+      .clk           (unit_clk),
+      .scan_en       (scan_en),
+      .first_clk     (stage_clk[1]),
+      .first_load    (load[1]),
+      .second_load   (load[2]),
+      .center        (center[i]),
+      .tap_off       (tap_off[i]),
+      .distance      (tap_dist[4*i +: 4]),
+      .coc           (tap_coc[8*i +: 8]),
+      .rgb           (tap_rgb[30*i +: 30]),
+      .center_coc    (center_coc),
+      .ramp          (ramp),
+      .center_held   (center_held[i]),
+      .nonzero       (nonzero[i]),
       .coverage_out  (coverage[3*i +: 3]),
       .occlusion_out (occlusion[15*i +: 15]),
-      .operand     (operand[36*i +: 36])
+      .operand       (operand[36*i +: 36])
     );
   end
 
   // stage 2: centre-only and far-group detection
   logic bypass_next;
   logic skip_next;
-  logic [29:0] center_rgb;
+  logic [TAPS-1:0] center_second;
 
   assign bypass_next = ~|(nonzero & ~center_held);
   assign skip_next = ~|(nonzero & GROUP_B);
 
+  always_ff @(posedge stage_clk[2]) begin
+    center_second <= center_held;
+  end
+
+  // stage 3: centre RGB, from the centre operand, which holds 4 * RGB
+  logic [29:0] center_rgb;
+
   always_comb begin
     center_rgb = 30'd0;
     for (int i = 0; i < TAPS; i++) begin
-      center_rgb = center_rgb | ({30{center_held[i]}} & rgb_held[i]);
+      for (int ch = 0; ch < 3; ch++) begin
+        center_rgb[10*ch +: 10] = center_rgb[10*ch +: 10] | ({10{center_second[i]}} & operand[36*i+12*ch+2 +: 10]);
+      end
     end
   end
 
@@ -155,33 +160,37 @@ module dof_pass #(
     end
 
     if (n >= 2 && n <= PRODUCT_STAGE) begin : g_split
-      logic bypass_in;
-      logic [29:0] narrow_in;
       logic bypass;
-      logic [29:0] narrow;
-      logic narrow_clk;
 
       if (n == 2) begin : g_detect
-        assign bypass_in = bypass_next;
-        assign narrow_in = center_rgb;
+        always_ff @(posedge stage_clk[n]) begin
+          bypass <= bypass_next;
+        end
       end else begin : g_follow
-        assign bypass_in = g_step[n-1].g_split.bypass;
-        assign narrow_in = g_step[n-1].g_split.narrow;
-      end
+        logic [29:0] narrow_in;
+        logic [29:0] narrow;
+        logic narrow_clk;
 
-      always_ff @(posedge stage_clk[n]) begin
-        bypass <= bypass_in;
-      end
+        always_ff @(posedge stage_clk[n]) begin
+          bypass <= g_step[n-1].g_split.bypass;
+        end
 
-      dof_clock_gate u_narrow_gate (
-        .clk     (unit_clk),
-        .enable  (load[n] & bypass_in),
-        .scan_en (scan_en),
-        .gclk    (narrow_clk)
-      );
+        if (n == 3) begin : g_center
+          assign narrow_in = center_rgb;
+        end else begin : g_carry
+          assign narrow_in = g_step[n-1].g_split.g_follow.narrow;
+        end
 
-      always_ff @(posedge narrow_clk) begin
-        narrow <= narrow_in;
+        dof_clock_gate u_narrow_gate (
+          .clk     (unit_clk),
+          .enable  (load[n] & g_step[n-1].g_split.bypass),
+          .scan_en (scan_en),
+          .gclk    (narrow_clk)
+        );
+
+        always_ff @(posedge narrow_clk) begin
+          narrow <= narrow_in;
+        end
       end
     end
 
@@ -199,20 +208,20 @@ module dof_pass #(
   assign out_tag = g_step[PASS_LATENCY].tag;
 
   // far group skip bit, and its gate
-  logic skip_held;
-  logic skip;
+  logic skip_second;
+  logic skip_third;
 
   always_ff @(posedge stage_clk[2]) begin
-    skip_held <= skip_next;
+    skip_second <= skip_next;
   end
 
   always_ff @(posedge stage_clk[3]) begin
-    skip <= skip_held;
+    skip_third <= skip_second;
   end
 
   dof_clock_gate u_far_gate (
     .clk     (unit_clk),
-    .enable  (load[3] & ~g_step[2].g_split.bypass & ~skip_held),
+    .enable  (load[3] & ~g_step[2].g_split.bypass & ~skip_second),
     .scan_en (scan_en),
     .gclk    (far_clk)
   );
@@ -256,15 +265,15 @@ module dof_pass #(
       .tree_a_clk (wide_clk[3]),
       .tree_b_clk (far_clk),
       .merge_clk  (wide_clk[4]),
-      .skip_b     (skip),
+      .skip_b     (skip_third),
       .occlusion  (channel_occlusion),
       .value      (channel_value),
       .sum        (channel_sum[ch*SUM_W +: SUM_W])
     );
   end
 
-  // stages 5 to 12: reciprocal, with the channel sums carried beside it
-  logic [47:0] reciprocal;
+  // stages 5 to 12: reciprocal, with the channel sums carried beside it up to stage 11
+  logic [71:0] reciprocal;
   logic [3*SUM_W-1:0] carried_sum;
 
   dof_reciprocal #(
@@ -279,17 +288,18 @@ module dof_pass #(
     .payload_out (carried_sum)
   );
 
-  // stages 13 and 14: normalization
+  // stages 12 to 14: normalization
   for (genvar ch = 0; ch < 3; ch++) begin : g_normalize
     dof_normalize #(
       .SUM_W (SUM_W)
     ) u_normalize (
+      .operand_clk  (wide_clk[PRODUCT_STAGE-1]),
       .product_clk  (wide_clk[PRODUCT_STAGE]),
       .result_clk   (stage_clk[PASS_LATENCY]),
       .bypass       (g_step[PRODUCT_STAGE].g_split.bypass),
-      .bypass_value (g_step[PRODUCT_STAGE].g_split.narrow[10*ch +: 10]),
+      .bypass_value (g_step[PRODUCT_STAGE].g_split.g_follow.narrow[10*ch +: 10]),
       .sum          (carried_sum[ch*SUM_W +: SUM_W]),
-      .reciprocal   (reciprocal[16*ch +: 16]),
+      .reciprocal   (reciprocal[24*ch +: 24]),
       .result       (out_rgb[10*ch +: 10])
     );
   end

@@ -6,7 +6,7 @@ module dof_reciprocal #(
   input  logic [7:0] stage_clk,
   input  logic [DIVISOR_W-1:0] divisor,
   input  logic [PAYLOAD_W-1:0] payload_in,
-  output logic [COPIES*16-1:0] quotient,
+  output logic [COPIES*24-1:0] quotient,
   output logic [PAYLOAD_W-1:0] payload_out
 );
 
@@ -33,7 +33,6 @@ module dof_reciprocal #(
     logic [DIVISOR_W:0] first;
     logic [DIVISOR_W:0] second;
     logic [2*s+1:0] bits_next;
-    logic [PAYLOAD_W-1:0] payload_held;
 
     if (s == 0) begin : g_head
       assign remainder_in = DIVISOR_W'(63);
@@ -42,7 +41,7 @@ module dof_reciprocal #(
     end else begin : g_body
       assign remainder_in = g_stage[s-1].g_carry_on.remainder;
       assign divisor_in = g_stage[s-1].g_carry_on.divisor_held;
-      assign payload_through = g_stage[s-1].payload_held;
+      assign payload_through = g_stage[s-1].g_carry_on.payload_held;
     end
 
     assign first = divide_step(remainder_in, divisor_in);
@@ -54,28 +53,43 @@ module dof_reciprocal #(
       assign bits_next = {g_stage[s-1].g_carry_on.bits, first[DIVISOR_W], second[DIVISOR_W]};
     end
 
-    always_ff @(posedge stage_clk[s]) begin
-      payload_held <= payload_through;
-    end
-
+    // after k steps from 63 the remainder is below 2^(6+k), so the first stages hold fewer bits
     if (s < STAGES - 1) begin : g_carry_on
+      localparam int HELD_W = 8 + 2 * s < DIVISOR_W ? 8 + 2 * s : DIVISOR_W;
       logic [DIVISOR_W-1:0] remainder;
       logic [DIVISOR_W-1:0] divisor_held;
       logic [2*s+1:0] bits;
+      logic [HELD_W-1:0] remainder_held;
+      logic [PAYLOAD_W-1:0] payload_held;
 
       always_ff @(posedge stage_clk[s]) begin
-        remainder <= second[DIVISOR_W-1:0];
+        remainder_held <= second[HELD_W-1:0];
         divisor_held <= divisor_in;
         bits <= bits_next;
+        payload_held <= payload_through;
       end
+
+      assign remainder = DIVISOR_W'(remainder_held);
     end else begin : g_last
-      // one copy of the result for each channel multiplier
+      // The result leaves as radix-4 digits, each as one-hot selects of 1, 2 and 3 times the sum, in one copy
+      // for each channel multiplier. Each select drives the multiplexers of a whole row, which a decode behind
+      // the register would delay.
+      logic [23:0] selects;
+
+      for (genvar k = 0; k < 8; k++) begin : g_digit
+        logic [1:0] digit;
+
+        assign digit = bits_next[2*k +: 2];
+        assign selects[3*k +: 3] = {digit == 2'd3, digit == 2'd2, digit == 2'd1};
+      end
+
       always_ff @(posedge stage_clk[s]) begin
-        quotient <= {COPIES{bits_next}};
+        quotient <= {COPIES{selects}};
       end
     end
   end
 
-  assign payload_out = g_stage[STAGES-1].payload_held;
+  // the sums leave one stage early, since the normalization registers its own operands beside the last stage
+  assign payload_out = g_stage[STAGES-2].g_carry_on.payload_held;
 
 endmodule

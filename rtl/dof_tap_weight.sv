@@ -12,14 +12,13 @@ module dof_tap_weight (
   input  logic [7:0] center_coc,
   input  logic [3:0] ramp,
   output logic center_held,
-  output logic [29:0] rgb_held,
   output logic nonzero,
   output logic [2:0] coverage_out,
   output logic [14:0] occlusion_out,
   output logic [35:0] operand
 );
 
-  // coverage in quarters: clamp(abs(c) - 4k + 4, 0, 4)
+  // coverage in quarters, clamp(abs(c) - 4k + 4, 0, 4)
   logic [7:0] magnitude;
   logic [9:0] reach;
   logic [2:0] coverage;
@@ -40,7 +39,7 @@ module dof_tap_weight (
 
   assign coverage_next = center ? 3'd4 : (tap_off ? 3'd0 : coverage);
 
-  // occlusion distance, zero when the tap is not in front of the centre
+  // occlusion distance, cc - ct or zero
   logic [8:0] difference;
   logic [7:0] behind;
 
@@ -50,6 +49,7 @@ module dof_tap_weight (
   // stage 1 registers, and RGB and ramp only for a tap that can have weight
   logic rgb_enable;
   logic rgb_clk;
+  logic [29:0] rgb_held;
   logic [2:0] coverage_held;
   logic [7:0] behind_held;
   logic [3:0] ramp_held;
@@ -107,7 +107,7 @@ module dof_tap_weight (
   logic weight_clk;
   logic operand_clk;
 
-  assign held_nonzero = |occlusion_out[4:0];
+  assign held_nonzero = |occlusion_out;
   assign weight_enable = second_load & (nonzero | held_nonzero);
   assign operand_enable = second_load & nonzero;
 

@@ -9,8 +9,9 @@ module dof_weight_sum #(
   output logic [WIDTH-1:0] sum
 );
 
-  // Coverage is at most 4, so bit 2 is set only when bits 1 and 0 are clear and their rows are ORed into one.
-  localparam int TREE_LEVELS = 6;
+  // Coverage is at most 4, so bit 2 is set only when bits 1 and 0 are clear, and the rows of bits 0 and 2 are
+  // ORed into one.
+  localparam int TREE_LEVELS = 5;
 
   function automatic int rows_left(input int count);
     int rows;
@@ -25,6 +26,16 @@ module dof_weight_sum #(
 
   localparam int ROWS = 2 * TAPS;
   localparam int OUT_ROWS = rows_left(ROWS);
+
+  function automatic logic [ROWS*WIDTH-1:0] row_live();
+    logic [ROWS*WIDTH-1:0] live;
+    live = '0;
+    for (int i = 0; i < TAPS; i++) begin
+      live[2*i*WIDTH +: WIDTH] = WIDTH'(7'h7f);
+      live[(2*i+1)*WIDTH +: WIDTH] = WIDTH'(6'h3e);
+    end
+    return live;
+  endfunction
 
   // one row pair per tap: coverage * occlusion
   logic [ROWS*WIDTH-1:0] rows;
@@ -46,6 +57,7 @@ module dof_weight_sum #(
     .ROWS       (ROWS),
     .WIDTH      (WIDTH),
     .OUT_ROWS   (OUT_ROWS),
+    .LIVE       (row_live()),
     .REGISTERED (1'b1)
   ) u_tree (
     .clk    (tree_clk),
@@ -57,8 +69,8 @@ module dof_weight_sum #(
   logic [2*WIDTH-1:0] pair;
 
   dof_csa_tree #(
-    .ROWS  (OUT_ROWS),
-    .WIDTH (WIDTH),
+    .ROWS     (OUT_ROWS),
+    .WIDTH    (WIDTH),
     .OUT_ROWS (2)
   ) u_merge (
     .clk    (1'b0),
