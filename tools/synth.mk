@@ -1,4 +1,4 @@
-TAPS ?= 15
+TAPS ?= 17
 THREADS ?= 8
 
 SYNTH_TOP := luverne_dof

@@ -24,6 +24,9 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # estimate time the ports from the registers' edge, while it still models the tree behind each clock gate.
 set_clock_latency 150 [get_clocks core_clk]
 
+# The sign-off derates are 5% on every path, which the estimate leaves out unless it is told.
+set_layout_estimate -figures {derate 0.05}
+
 # The clock gates are instantiated, and one whose enable synthesis finds constant must still stay.
 set gates [get_cells -hierarchical *.u_icg]
 if {![llength $gates]} {
