@@ -4,8 +4,9 @@ Luverne-DOF design review
 The architecture was reviewed against the requirements before design work, by working concrete cases through
 it and recomputing its budgets. Each fault below was shown with a failing case, and the architecture carries
 its fix. Rows R1 to R11 come from the review of the plan, and rows C1 to C5 from the review of the changes that
-followed. A serious fault gives wrong pixels, wrong timing at the ports or a missed target. A minor one gives
-an unknown value, a misleading figure or a weak rule without harm to the pixels.
+followed. The failing cases were worked at TAPS 15, the value planned then. A serious fault gives wrong
+pixels, wrong timing at the ports or a missed target. A minor one gives an unknown value, a misleading figure
+or a weak rule without harm to the pixels.
 
 Bench runs are named by their test (workload, idle, partial, stalls, gaps, config, errors, reset, edges,
 sharp). Other checks are named by what they measure.
@@ -24,8 +25,8 @@ sharp). Other checks are named by what they measure.
        to 255 left 7T + 99 cycles after their input, beyond the latency limit, and after a drain the frame's
        last 7 pixels and its ``tlast`` waited for the next frame.
      - serious
-     - After a row's last beat the window makes masked flush shifts in idle cycles, up to RADIUS, and each
-       result carries its column.
+     - After a row's last beat the window makes flush shifts in idle cycles, up to RADIUS, and each result
+       carries its column.
      - gaps, which asserts one latency for all pixels, and idle, which checks that the last beat leaves before
        the idle time
    * - R2
@@ -50,7 +51,7 @@ sharp). Other checks are named by what they measure.
      - Weights, weight sum and normalization took seven of the eight planned stages of a pass, which left one
        stage for a reciprocal that needs 3.6 to 4.5 ns at SS.
      - serious
-     - The reciprocal has its own pipeline of eight stages, and the latency grows to about 43 cycles.
+     - The reciprocal has its own pipeline of eight stages, and the latency grows to 45 cycles at TAPS 17.
      - placed timing at SS, and the latency figure of the workload run
    * - R6
      - At partial load the window, the read registers and the reciprocal and normalization pipelines still
@@ -63,7 +64,7 @@ sharp). Other checks are named by what they measure.
      - A drain-row centre with all taps masked had a weight sum of 0. A masked centre in row -1 had 192, whose
        reciprocal of 87,381 does not fit 16 bits.
      - minor
-     - The centre weight is 256 even when the centre is masked.
+     - The centre weight is always 256, also for a fill or drain beat.
      - edges, with frames shorter than RADIUS rows and W = 1, and an assertion that no result is unknown
    * - R8
      - Output registers without reset left ``m_axis_tlast`` and ``m_axis_tuser`` unknown for 7W + 29 cycles
@@ -76,10 +77,10 @@ sharp). Other checks are named by what they measure.
        onto row 0 and output rows from row 9 on were wrong in simulation.
      - minor
      - The project's own model with plain writes, used by all simulations including sign-off's.
-     - every bench run with frames of more than 15 rows, the workload among them
+     - every bench run with frames of more than TAPS rows, the workload among them
    * - R10
-     - The SRAM's Liberty gives about 3.6 mW at full rate, above the 1.5 mW given for analysis, and a macro
-       power setting would be added on top of it.
+     - The SRAM's Liberty gives about 3.6 mW at any load, above the 1.5 mW given for analysis, and a
+       macro power setting would be added on top of it.
      - minor
      - No extra macro power is set. The drop is analysed at the Liberty figure, and the grid is sized for about
        3.8 mW a macro.
@@ -90,7 +91,7 @@ sharp). Other checks are named by what they measure.
      - minor
      - Cells are counted with the synthesis settings of the sign-off flow, recorded, and TAPS is set from that
        count.
-     - the first synthesis record in runs/
+     - the run record First synthesis, which set TAPS to 17
    * - C1
      - A row ended, the next row's first beat came two cycles later, and a gap followed inside that row. The
        planned flush shifted again in the gap and put an empty entry among the new row's pixels, so their taps
@@ -103,7 +104,8 @@ sharp). Other checks are named by what they measure.
      - In a frame with a row every 326 cycles and W = 256, the drain rows followed the end of frame back to
        back, so the last RADIUS rows left earlier than the fixed latency. A late end of frame made them late.
      - serious
-     - The decoder measures the row period and starts the drain rows at that period.
+     - The decoder measures the row period and starts the drain rows at that period, the first one at the
+       earliest in the cycle that decodes the end of frame.
      - gaps, which checks the latency of each pixel against its own input, drained rows included, at a
        constant row period
    * - C3
@@ -124,6 +126,6 @@ sharp). Other checks are named by what they measure.
      - Fill beats with disparity 0 got a CoC from ``(0 - focus) * gain``, large for a high focus, so their
        black pixels reached real neighbours in the row and, through the line buffer, in the rows around it.
      - serious
-     - Each line-buffer word carries a mask bit in bit 38, a masked tap other than the centre has weight 0 in
-       both passes, and fill and drain beats have RGB 0 and CoC 0.
-     - errors, with short rows, and edges, with the drained rows
+     - The CoC unit gives fill and drain beats RGB 0 and CoC 0. A CoC of 0 has no coverage at any distance of
+       one or more, so these beats weigh only as a centre in both passes, and no mask is stored.
+     - errors, with short rows

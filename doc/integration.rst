@@ -18,11 +18,10 @@ Settings take effect at the next start of frame, so a configuration packet must 
 the stripe it is meant for. After a reset the settings are back at their reset values and must be sent again.
 
 For the fixed latency the spine keeps the beats of each row back to back and the row period constant within a
-stripe. The end-of-frame packet must follow the last row before the next row would have started, as the
-Luverne-DOF interface, section Frame end and drain, gives it. With rows sent back to back this cannot hold,
-and the last RADIUS rows of the stripe leave one cycle late. One idle cycle or more between rows avoids that.
-A start of frame sent in place of the end of frame also closes the stripe, but its last RADIUS rows then leave
-late.
+stripe. The end-of-frame packet must come no later than the next row would have started, as the Luverne-DOF
+interface, section Frame end and drain, gives it. An end-of-frame packet sent right after the last row meets
+this, also with rows back to back. A start of frame sent in place of the end of frame also closes the stripe,
+under the same rule.
 
 After the end of frame the block takes no input for about RADIUS row periods while it brings out the last rows.
 ``s_axis_tready`` falls after at most two more beats and rises when the block can take the next stripe.
@@ -31,11 +30,10 @@ Output to the compositor
 ------------------------
 
 Each output row leaves RADIUS row periods plus a fixed number of cycles after its own input row. The fixed
-part is the bench figure ``latency_extra_cycles``, planned at 43 cycles and to be taken from the measured
-figure in the run table. The compositor delays the sharp image by the same amount. ``m_axis_tuser[0]`` marks
-the first beat of each stripe, and ``m_axis_tuser[1]`` marks the last beat of a row that the block had to
-repair because its input row was short or long. Each output beat also carries the pixel's own CoC for the
-blend.
+part is the bench figure ``latency_extra_cycles``, given under Targets in the Luverne-DOF specification. The
+compositor delays the sharp image by the same amount. ``m_axis_tuser[0]`` marks the first beat of each
+stripe, and ``m_axis_tuser[1]`` marks the last beat of a row that the block had to repair because its input
+row was short or long. Each output beat also carries the pixel's own CoC for the blend.
 
 The sink should hold ``m_axis_tready`` high. Backpressure stops the whole block, and after at most two beats
 also the input.
@@ -81,6 +79,8 @@ The block has one supply, VDD, and its ground, VSS. They reach the block on its 
 connect to them at least at the feed points that the block's IR analysis assumes, given in the Luverne-DOF
 specification, section Layers and power grid. The block's static drop limit is its share of the SoC's budget,
 and the SoC's drop to those points adds to it. The power note gives the block's total power, SRAMs included.
+The SRAM's Liberty charges its clock energy on every cycle, so the SRAMs' share does not fall when the block
+is idle.
 
 Hand-off views
 --------------

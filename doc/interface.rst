@@ -8,7 +8,7 @@ the block. The values of the output pixels are defined in the Luverne-DOF specif
 This document gives what is seen at the ports, including the outcome of each sequence in which requests meet
 on one resource.
 
-The parameter TAPS (15, odd, from 7 to 17) sets RADIUS = (TAPS - 1) / 2. It changes no port.
+The parameter TAPS (17, odd, from 7 to 17) sets RADIUS = (TAPS - 1) / 2, which is 8. It changes no port.
 
 Ports
 -----
@@ -274,17 +274,16 @@ open frame start a new period.
 
 A drain starts when an end-of-frame packet, or the first beat of the next start-of-frame row, is decoded while
 a frame is open. Drain row 1 starts at the later of two cycles, the start of the frame's last row plus T, and
-the cycle after that packet was decoded. Each further drain row starts T cycles after the one before it. A drain
-row is W masked beats on consecutive advancing cycles, and the RADIUS drain rows bring out the frame's last
-RADIUS rows. The decoder takes no input from the decode of the packet that started the drain until the last
-drain beat, and the frame closes then. A start-of-frame row that started the drain is taken next.
+the cycle in which that packet is decoded. The decoder may emit the first drain beat in that same cycle. Each
+further drain row starts T cycles after the one before it. A drain row is W masked beats on consecutive
+advancing cycles, and the RADIUS drain rows bring out the frame's last RADIUS rows. The decoder takes no input
+from the decode of the packet that started the drain until the last drain beat, and the frame closes then. A
+start-of-frame row that started the drain is taken next.
 
-The last RADIUS rows keep the fixed latency when the end-of-frame packet transfers at least one cycle before
-the first beat of a next row would have, that is, within T - 1 cycles after the first beat of the last row.
-Each cycle by which the packet that starts the drain comes later delays the drained rows by one cycle. This
-holds for a start of frame as well, which makes them one cycle late when it comes where the next row would
-have. With rows back to back (T = W) the end of frame cannot come in time, and the drained rows leave one cycle
-late.
+The last RADIUS rows keep the fixed latency when the packet that starts the drain transfers no later than the
+first beat of a next row would have, that is, at most T cycles after the first beat of the last row. With
+rows back to back and the end-of-frame packet right after the last row this holds, so the latency is the same
+for every pixel. Each cycle by which the packet comes later delays the drained rows by one cycle.
 
 Reset
 -----
@@ -366,7 +365,7 @@ Conflicts and unusual sequences
        or fill ends.
    * - backpressure while the input streams
      - The pipeline stops, the input slice takes at most two more beats, and ``s_axis_tready`` falls.
-   * - the write and the fourteen reads at one column
+   * - the write and the sixteen reads at one column
      - No conflict. The slot being written is not read in that cycle, because its tap is the current row from
        the bypass. The other slots return their stored rows, and the new word is read for later rows. The
        order is free.

@@ -10,9 +10,9 @@ blurs each pixel with those neighbours whose own blur disc reaches it. The blur 
 pass of TAPS taps works on each row in a window of flops, a line buffer of TAPS SRAMs keeps the horizontal
 results of the last TAPS rows, and a vertical pass of the same form works on the columns. Every output pixel
 leaves a fixed number of cycles after the input pixel RADIUS rows below it, at one pixel per cycle. The block
-is ``luverne_dof``, with one clock, ``core_clk``, at 1.35 GHz, and it is hardened flat in ASAP7. TAPS is 15 and
-may be set to any odd value from 7 to 17, with RADIUS = (TAPS - 1) / 2. Figures in this document are for
-TAPS = 15 unless they say otherwise.
+is ``luverne_dof``, with one clock, ``core_clk``, at 1.35 GHz, and it is hardened flat in ASAP7. TAPS is 17 and
+may be set to any odd value from 7 to 17, with RADIUS = (TAPS - 1) / 2, so RADIUS is 8. TAPS was set by the
+size rule under Size and outline. Figures in this document are for TAPS = 17 unless they say otherwise.
 
 This specification is the reference for the model, the RTL, the testbench and the layout. The ports, the
 stream formats, the configuration fields and the outcome of conflicts at the ports are given in the
@@ -42,8 +42,8 @@ The sections below follow the pixel from the input port to the output port.
      - Computes the CoC of each beat in two stages.
    * - window
      - ``dof_hwindow``
-     - Holds TAPS entries of the current row, flushes a row's last pixels, and gives the per-tap masks and
-       the centre's tag.
+     - Holds TAPS entries of the current row, flushes a row's last pixels, and gives each tap's
+       ``tap_off`` and the centre's tag.
    * - horizontal pass
      - ``dof_pass``
      - Weights, sums, reciprocal and normalization over TAPS taps of one row.
@@ -56,7 +56,7 @@ The sections below follow the pixel from the input port to the output port.
      - The same pass over TAPS rows of one column.
    * - output slice
      - ``dof_output_slice``
-     - A FIFO of three entries that drives the output stream and computes ``advance``.
+     - Two entries that drive the output stream and give ``advance``.
 
 ``dof_reset`` distributes the reset and ``dof_clock_gate`` wraps the clock-gate cell.
 
@@ -67,7 +67,8 @@ The decoder emits at most one internal beat per advancing cycle. The beat carrie
 frame's first beat), ``eol`` (the row's last beat, the W-th), ``mask`` (a fill or drain beat), ``rowerr`` (on
 the ``eol`` beat of a repaired row), ``col[7:0]``, ``rgb[29:0]`` as {B, G, R} and ``disp[9:0]``. The CoC unit
 adds ``coc[7:0]``, a signed value, and drops ``disp``. A masked beat leaves the CoC unit with RGB 0 and CoC 0,
-whatever its disparity.
+whatever its disparity, and the mask goes no further. Such a beat has no weight at any tap other than the
+centre (see Arithmetic), so neither the window nor the line buffer carries a mask.
 
 Window
 ~~~~~~
@@ -78,25 +79,33 @@ is made in each advancing cycle in which no beat enters, up to RADIUS of them, s
 reach the centre without waiting for the next row. A flush shift puts an empty entry at entry 0. The
 remaining flush shifts are cancelled as soon as the first beat of the next row enters, and from then on the
 window shifts only with beats until that row ends. The tail of the earlier row is then pushed to the centre
-by the new row's beats, which are masked for it because a row end lies between them.
+by the new row's beats, which are switched off for it because a row end lies between them.
 
 After each shift the horizontal pass evaluates the centre in the next cycle, provided the centre entry holds a
-beat, real or masked. Tap ``i`` is switched off (``tap_off``) when its entry is empty or masked, or when a row
-end lies between it and the centre. For a newer entry (``i`` < RADIUS) that is an ``eol`` among entries
-``i + 1`` to RADIUS. For an older entry (``i`` > RADIUS) it is an ``eol`` among entries RADIUS + 1 to ``i``.
-The distance of tap ``i`` is always ``abs(i - RADIUS)``. The centre's tag {``sof``, ``eol``, ``rowerr``,
-``mask``, ``col``} travels with the pixel through the pass.
+beat, real, fill or drain. Tap ``i`` is switched off (``tap_off``) when its entry is empty (a flush bubble),
+or when a row end lies between it and the centre. For a newer entry (``i`` < RADIUS) that is an ``eol`` among
+entries ``i + 1`` to RADIUS. For an older entry (``i`` > RADIUS) it is an ``eol`` among entries RADIUS + 1 to
+``i``. The distance of tap ``i`` is always ``abs(i - RADIUS)``, from 0 to 8. The centre's tag {``sof``,
+``eol``, ``rowerr``, ``col``} travels with the pixel through the pass.
 
 Passes
 ~~~~~~
 
-Both passes are instances of ``dof_pass``, generic in TAPS, with a fixed latency of PASS_LATENCY = 15 cycles
+Both passes are instances of ``dof_pass``, generic in TAPS, with a fixed latency of PASS_LATENCY = 14 cycles
 of ``advance``. A pass samples its taps on the edge where ``advance`` and its input valid are both high and
-needs them no longer. Each tap's weight is registered once for each colour channel, because a weight feeds
-three multipliers. The products and the weights are summed in one carry-save tree per channel with a single
-carry-propagate adder at its end. The reciprocal has its own pipeline from the weight-sum register, with the
-channel sums and the centre's CoC carried beside it, because an exact 16-bit reciprocal needs about 3.6 to
-4.5 ns of logic at SS.
+needs them no longer. The weights take stages 1 and 2. The products and the weights are summed in one
+carry-save tree per channel over stages 3 and 4, with a single carry-propagate adder at its end. The
+reciprocal has its own pipeline of eight stages (5 to 12) from the weight-sum register, because an exact
+16-bit reciprocal needs about 3.6 to 4.5 ns of logic at SS. Each of its stages makes two restoring steps and
+gives two quotient bits, and the channel sums and the centre's CoC are carried beside it. The normalization
+registers its operands beside the last reciprocal stage and takes stages 13 (the carry-save product) and 14
+(round and select).
+
+Coverage is always a multiple of 4, so the pass holds weights divided by 4, ``(coverage / 4) * occlusion``.
+Coverage is folded into the operand, RGB x coverage / 4, and each tap's weight registers hold the occlusion,
+one copy for each colour channel, because each copy feeds one channel's multipliers. ``Wsum / 4`` and
+``S_ch / 4`` are formed from them. The reciprocal ``floor((2^22 - 1) / (Wsum / 4))`` equals ``r``, and
+``(S_ch / 4 * r + 2^21) >> 22`` equals the result, so the scaling is exact.
 
 The horizontal pass takes its taps from the window. The vertical pass takes them from the line buffer, one
 tap for each slot. The taps of the far group (``GROUP_B``) have a separate partial tree, described under Clock
@@ -106,14 +115,15 @@ pass it is the fixed set of slots RADIUS + 1 to TAPS - 1, whose distances change
 Output slice
 ~~~~~~~~~~~~
 
-The output slice is a FIFO of three entries. Its occupancy gives ``advance``, which is registered, and three
-entries leave room for the beats already in flight when ``advance`` falls, so that no beat is lost. With
-``m_axis_tready`` held high the block runs at full rate.
+The output slice holds two beats, the head, which drives the output stream, and a spare. ``advance`` is the
+inverse of the spare's valid register. A beat that arrives while the head waits for the sink goes to the
+spare, and ``advance`` falls in the next cycle, so the spare holds the one beat in flight and no beat is lost.
+With ``m_axis_tready`` held high the spare stays empty and the block runs at full rate.
 
 Arithmetic
 ----------
 
-The reference model defines every bit, and the model, the RTL and the testbench use exactly the forms below.
+The reference model defines every bit with the forms below, and the RTL and the testbench match it exactly.
 ``d`` is the pixel's disparity, ``c_t`` is the CoC of a tap, ``c_c`` is the CoC of the centre, ``k`` is the
 tap's distance and ``v`` is one colour channel of a tap.
 
@@ -130,8 +140,8 @@ tap's distance and ``v`` is one colour channel of a tap.
      - ``p = (d - focus) * gain``, signed, 19 bits.
    * - CoC
      - ``c = sat((p + 32) >>> 6, -4R, 4R)``, an arithmetic shift, which equals
-       ``sat(floor((d - focus) * gain / 64 + 1/2), -4R, 4R)``. It is in quarter pixels and stored as 8-bit two's
-       complement.
+       ``sat(floor((d - focus) * gain / 64 + 1/2), -4R, 4R)``. It is in quarter pixels, within ±32 at
+       RADIUS 8, and stored as 8-bit two's complement.
    * - coverage
      - ``16`` for ``k = 0``, otherwise ``clamp(16 + 4 * (abs(c_t) - 4k), 0, 16)``.
    * - occlusion
@@ -145,9 +155,11 @@ tap's distance and ``v`` is one colour channel of a tap.
    * - result
      - ``min(1023, (S_ch * r + 2^23) >> 24)``.
 
-The centre tap always has weight 256, even when it is masked. A tap other than the centre has weight 0 when it
-is masked (a fill or drain beat), empty (a flush entry), in another row (horizontal pass), or in a slot that
-holds no row of the current frame or is skipped (vertical pass). Therefore ``256 <= Wsum <= 256 * TAPS``.
+The centre tap always has weight 256, also for a fill or drain beat. A tap other than the centre has weight 0
+when it is empty (a flush bubble), in another row (horizontal pass), or in a slot that holds no row of the
+current frame or is skipped (vertical pass). Fill and drain beats need no rule of their own. They carry RGB 0
+and CoC 0, and a CoC of 0 has coverage 0 at every distance of one or more, so they never weigh as taps other
+than the centre, in either pass. Therefore ``256 <= Wsum <= 256 * TAPS``.
 
 In the horizontal pass, the taps of the pixel at column ``x`` are the pixels at columns ``x + j`` of the same
 row, for ``j`` from -RADIUS to RADIUS, at distance ``abs(j)``. In the vertical pass, the taps of row ``r`` are
@@ -157,14 +169,17 @@ frame's ramp. The output pixel is the vertical result with the centre's CoC.
 
 These definitions give the following properties, which the implementation relies on.
 
-* A weight needs 9 bits, ``Wsum`` at most 12 bits (3,840), a channel sum 22 bits and the product ``S_ch * r``
-  38 bits.
+* A weight needs 9 bits, ``Wsum`` at most 13 bits (4,352), and a channel sum 23 bits. The product
+  ``S_ch * r`` stays below 1023 x 2^24, within 34 bits.
 * Because ``Wsum >= 256``, ``r`` fits in 16 bits. The error of ``r`` is under 0.3 LSB at full scale.
 * A flat region passes through exactly, whatever the weights. A pixel with only the centre weight keeps its
   value, since ``(256 * 65535 * v + 2^23) >> 24 = v`` for all ``v`` up to 1023.
 * A tap at distance ``k > 0`` can have nonzero coverage only if ``abs(c_t) >= 4k - 3``. This reach rule decides
   which line-buffer slots are read, and it means that a horizontal tap at distance 4 or more needs
-  ``abs(c_t) >= 13``.
+  ``abs(c_t) >= 13``. At the largest distance, 8, it needs ``abs(c_t) >= 29``, which the CoC range of ±32
+  allows.
+* The clamp ``min(1023, ...)`` of the result never acts, because ``S_ch <= 1023 * Wsum`` and
+  ``Wsum * r < 2^24``. The RTL leaves it out.
 * With the reset configuration (gain 0) all CoCs are 0, only the centre has weight, and the image passes
   through unchanged.
 
@@ -181,8 +196,8 @@ has exactly as many rows and beats as the input frame.
 A row that ends early is completed by the decoder with fill beats, and a row with extra beats loses them up to
 its ``tlast``. Both are flagged on the output row's last beat. At the end of a frame the decoder generates
 RADIUS drain rows of masked beats, at the frame's measured row period, so that the last RADIUS rows leave with
-the same latency as the others. Fill and drain beats carry RGB 0 and CoC 0 and are masked wherever they are
-taps.
+the same latency as the others. Fill and drain beats carry RGB 0 and CoC 0, so they have no weight wherever
+they are taps other than the centre.
 
 A configuration packet is written at once to the decoder's shadow set, which is copied to the decoder's active
 set when a start-of-frame row is taken. Each section that reads a setting keeps a copy of it. The sections
@@ -211,43 +226,46 @@ registers have a synchronous reset from the reset tree.
    * - Section
      - Module
      - Cycles
-   * - input slice and packet decode
-     - ``dof_input_slice``, ``dof_decode``
+   * - input slice
+     - ``dof_input_slice``
      - 1
-   * - CoC (subtract, multiply, round and saturate)
+   * - packet decode
+     - ``dof_decode``
+     - 1
+   * - CoC (subtract and multiply, then round and saturate)
      - ``dof_coc``
      - 2
-   * - horizontal window, centre behind the newest entry
+   * - horizontal window, entries 0 to RADIUS
      - ``dof_hwindow``
-     - RADIUS (7)
+     - RADIUS + 1 (9)
    * - horizontal weights
      - ``dof_pass``
      - 2
-   * - weight sum, with the channel sums formed beside it
+   * - weight and channel sums in carry-save trees
      - ``dof_pass``
      - 2
-   * - reciprocal
+   * - reciprocal, two quotient bits a stage
      - ``dof_reciprocal``
      - 8
-   * - normalization multiply, round and clamp
+   * - normalization multiply, then round and select
      - ``dof_normalize``
-     - 3
-   * - line buffer write, fourteen reads and the read register
-     - ``dof_linebuf``, ``dof_sram``
      - 2
+   * - line buffer, L0, the macros' own edge and the read register
+     - ``dof_linebuf``, ``dof_sram``
+     - 3
    * - vertical pass, the same stages as the horizontal pass
      - ``dof_pass``
-     - 15
+     - 14
    * - output slice
      - ``dof_output_slice``
      - 1
    * - total beyond RADIUS row times
      -
-     - 43
+     - 45
 
-The total is planned. The bench measures it as the figure ``latency_extra_cycles`` (see Targets), and the
-measured value will be entered here from the first bench run on the complete RTL. The planned total leaves 13
-cycles to the limit, which are kept for timing. They are not used to absorb the gating logic, which is
+The bench measures the total as the figure ``latency_extra_cycles`` (see Targets). On the RTL it agrees with
+the table, with rows back to back and with a constant row period, and at TAPS 15 it is 44. The total leaves
+11 cycles to the limit, which are kept for timing. They are not used to absorb the gating logic, which is
 designed into the existing stages.
 
 Line buffer
@@ -255,11 +273,12 @@ Line buffer
 
 The line buffer has TAPS slots, each a ``fakeram_256x64`` behind ``dof_sram``. A slot holds one row of
 horizontal results, one word for each column. Each horizontal result is registered once (L0) and broadcast to
-all slots. The write slot ``wslot`` writes it at address ``col``, and the other slots read address ``col``
-when their reach allows. The read data are registered (L2). The current row reaches the vertical pass through
-a bypass from L0, so the write slot's tap is the current row and a macro is never read and written in the
-same cycle. ``wslot`` advances after each ``eol`` result, so row ``r + RADIUS`` is written into the slot that
-held row ``r - RADIUS - 1``.
+all slots. On the macros' next edge the write slot ``wslot`` writes it at address ``col``, and the other slots
+read address ``col`` when their reach allows. The read data are registered (L2), so the line buffer takes
+three cycles. The current row reaches the vertical pass through a bypass from L0, registered beside the macro
+access (L1), so the write slot's tap is the current row and a macro is never read and written in the same
+cycle. At TAPS 17 one slot is written and up to 16 are read in each cycle. ``wslot`` advances after each
+``eol`` result, so row ``r + RADIUS`` is written into the slot that held row ``r - RADIUS - 1``.
 
 .. list-table::
    :header-rows: 1
@@ -271,22 +290,23 @@ held row ``r - RADIUS - 1``.
      - RGB of the horizontal result, as {B, G, R}
    * - 37:30
      - CoC of the pixel, signed
-   * - 38
-     - mask, set for a fill or drain beat
-   * - 63:39
+   * - 63:38
      - written as 0 and never read
 
-The slot table keeps, for each slot, a valid bit (the slot holds a row of the current frame), a first-row flag,
-the row error flag and the largest ``abs(CoC)`` of the row's unmasked pixels. All valid bits are cleared when
-the start-of-frame result enters, so the memories need no reset and the first and last RADIUS rows of a frame
-are blurred with fewer taps. For the row being written, slot ``s`` has age ``(wslot - s) mod TAPS`` and
-distance ``k = abs(age - RADIUS)``. The centre is the slot of age RADIUS. A slot is read when it is valid and
-either ``k = 0`` or its largest ``abs(CoC)`` is at least ``4k - 3``. Otherwise its ``ce`` stays low, its read
-register stays gated, and its skip bit is set, which gives its tap weight 0.
+The slot table keeps, for each slot, a valid bit (the slot holds a row of the current frame), the row error
+flag and the row's reach, ``ceil(m / 4)`` for the largest ``abs(CoC)`` ``m`` of the row's pixels. Fill and
+drain pixels have CoC 0 and never raise it. All valid bits are cleared when the start-of-frame result enters,
+so the memories need no reset and the first and last RADIUS rows of a frame are blurred with fewer taps. For
+the row being written, slot ``s`` has age ``(wslot - s) mod TAPS`` and distance ``k = abs(age - RADIUS)``, from
+0 to 8. The centre is the slot of age RADIUS. A slot is read when it is valid and its reach is at least ``k``,
+which is the reach rule under Arithmetic and always holds for ``k = 0``. The reads of a row are decided at the
+end of the row before it. A slot that is not read keeps its ``ce`` low and its read register gated, and its
+skip bit is set, which gives its tap weight 0.
 
 A vertical result is a real output beat only if the centre slot is valid, so the results for rows above the
-frame are discarded. The output tag is {``sof``, ``eol``, ``rowerr``, ``col``}. ``sof`` is set when the centre
-row is the frame's first row and ``col`` is 0, and ``rowerr`` is the centre row's flag, on ``eol``.
+frame are discarded. The output tag is {``sof``, ``eol``, ``rowerr``}. ``sof`` is set on the first real output
+beat of the frame, whose centre row is the frame's first row, at ``col`` 0. ``rowerr`` is the centre row's
+flag, on ``eol``.
 
 During a stall the macros get the address whose data are on ``rd_out``, with ``ce`` held and ``we`` low, so the
 read repeats and no column is lost. The macro drives X on ``rd_out`` after an edge without ``ce``, which the
@@ -301,11 +321,10 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` inside ``dof_clock_gate`` (pins CLK, ENA, 
 valid and ``advance``. Each pass also has a unit gate above its stage gates, enabled by the pass's input valid
 or any valid inside the pass, so that it is open on the edge that captures the first pixel after an idle time.
 Nearly all flops sit behind a gate, and their share is one of the targets. An idle block clocks only the root
-of the tree, the control registers and the two slices.
+of the tree, the SRAM branch, the control registers and the two slices.
 
-The SRAM clock pins hang below one gate of their own, enabled while a horizontal result is leaving the pass,
-waiting in L0 or being read. It therefore stays open through a stall, which the re-read needs, and closes when
-the line buffer is idle.
+The SRAM clock pins are not gated. They hang on an early branch of the tree (see Clock tree), and ``ce``
+selects the edges at which a macro reads or writes.
 
 Gating by stage alone does not reach the partial-load target, because the window, the read registers and the
 reciprocal and normalization pipelines would still clock on every beat. Four gates therefore depend on the
@@ -331,7 +350,9 @@ standard-cell power, which is the total less the macros. The full load is the wo
 out of focus, CoC spread over the whole range, random RGB and the sink always ready. The idle load is 20,000
 cycles with ``s_axis_tvalid`` low after a drained frame. The partial load is a scene with half the pixels at
 CoC 0 and the rest at ``abs(CoC) <= 12``. The power note gives the idle and partial ratios, and the same ratios
-with the SRAMs included.
+with the SRAMs included. The SRAM's Liberty charges its clock energy on every edge, whatever ``ce`` does, so
+SRAM power does not fall when the block is idle. This shows in the ratios with the SRAMs included, which are
+reported but are not a target.
 
 Scan and reset
 --------------
@@ -363,24 +384,27 @@ die on each side.
    :header-rows: 1
    :widths: 55 45
 
-   * - Planned quantity
+   * - Quantity at synthesis
      - Value
    * - standard cells
-     - about 77,000, about 8,500 um²
+     - 64,689, 9,245 um²
    * - macros
-     - 15 of 16.72 x 42.0 um, 10,534 um²
+     - 17 of 16.72 x 42.0 um, 11,938 um²
    * - cells and macros
-     - 19,034 um²
+     - 21,183 um²
    * - core at 62%
-     - 30,700 um², about 249 x 123.4 um
+     - about 34,200 um², near 262 x 131 um
    * - die
-     - about 251 x 125.5 um
+     - about 264 x 133 um
 
-These are planned figures. At the first synthesis the cells are counted with the settings that the sign-off
-flow uses (multi-Vt, timing-driven mapping, kept registers and clock gates), and TAPS is set within 7 to 17 to
-come nearest 77,000 cells. The macro count follows TAPS. The settings and the count are recorded in runs/. If
-the count is still far off, the planned size is corrected here, and nothing is padded or cut. The measured
-cell count, cell area and outline of the first synthesis will replace the table above.
+The cells were counted at the first synthesis with the settings that the sign-off flow uses (multi-Vt,
+timing-driven mapping, kept registers and clock gates), and TAPS was set within 7 to 17 to come nearest the
+planned 77,000 cells. TAPS 13, 15 and 17 gave 53,118, 58,645 and 64,689 cells, so TAPS is 17 and RADIUS is 8.
+The macro count follows TAPS by the same rule, so the 15 SRAMs planned with TAPS 15 become 17. Even at 17
+taps synthesis gives about 16% fewer cells than planned, so the planned size of about 77,000 cells is
+corrected to the measured count, and nothing is padded. The settings and the counts are recorded in the run
+record First synthesis. The outline above is based on synthesis and holds until the first placement fixes
+it. Buffers for fan-out, the clock tree and hold are added in layout and are not in the count.
 
 Floorplan
 ~~~~~~~~~
@@ -390,19 +414,20 @@ is two macros one above the other, 1.08 um apart, so the band is 85.1 um deep. N
 mirrored (MY on the west, R0 on the east), so that their pin edges face one shared channel. The channels are
 15 um wide and hold tapped rows of cells, where the read registers and the input buffers of the four macros
 beside each channel are placed. Each macro has a keep-out of 1.08 um for cells on all its edges, and the back
-edges of neighbouring pairs are 2.16 um apart, the width of two keep-outs. The eight stacks form four pairs,
-and the east stack of the east pair holds the fifteenth macro alone at the top. The band is about 200 um wide
-and centred, which leaves about 24 um of rows at each end.
+edges of neighbouring pairs are 2.16 um apart, the width of two keep-outs. Eight stacks of two form four
+pairs. The ninth stack, at the east end, holds the seventeenth macro alone at the top, in MY, so that its pins
+face the rows at the east end of the band. The band is about 219 um wide and centred, which leaves about 21 um
+of rows at each end.
 
 ::
 
    north
    +-----------------------------------------------------------------------+
-   |      +--+   +--+ +--+   +--+ +--+   +--+ +--+   +--+                  |
-   |      |MY|ch |R0| |MY|ch |R0| |MY|ch |R0| |MY|ch |R0|                  |
-   |      +--+   +--+ +--+   +--+ +--+   +--+ +--+   +--+                  |
-   |      |MY|ch |R0| |MY|ch |R0| |MY|ch |R0| |MY|ch                       |
-   |      +--+   +--+ +--+   +--+ +--+   +--+ +--+                         |
+   |         +--+   +--+ +--+   +--+ +--+   +--+ +--+   +--+ +--+          |
+   |         |MY|ch |R0| |MY|ch |R0| |MY|ch |R0| |MY|ch |R0| |MY|          |
+   |         +--+   +--+ +--+   +--+ +--+   +--+ +--+   +--+ +--+          |
+   |         |MY|ch |R0| |MY|ch |R0| |MY|ch |R0| |MY|ch |R0|               |
+   |         +--+   +--+ +--+   +--+ +--+   +--+ +--+   +--+               |
    |                                                                       |
    |  decoder, CoC, window,       vertical pass          output slice      |
    |  horizontal pass             (L0 above it)                            |
@@ -411,11 +436,11 @@ and centred, which leaves about 24 um of rows at each end.
    south, all pins
 
 The horizontal pass sits in the south-west, beside the input pins, together with the decoder, the CoC unit and
-the window. The vertical pass sits south of the middle of the band, where the fourteen read buses meet, and
-the output slice sits in the south-east beside the output pins. The write bus (address, data and the fifteen
-write enables) is broadcast from L0, which is placed by the middle of the band. The region south of the band
-is about 38 um deep, and the channels and the ends of the band take the rest of the cells. The cells then fill
-about 44% of the area that the macros leave free.
+the window. The vertical pass sits south of the middle of the band, where the sixteen read buses meet, and
+the output slice sits in the south-east beside the output pins. The write bus (address, data and the
+seventeen write enables) is broadcast from L0, which is placed by the middle of the band. The region south of
+the band is about 46 um deep, and the channels and the ends of the band take the rest of the cells. The cells
+of the synthesized netlist then fill about 43% of the area that the macros leave free.
 
 Pins
 ~~~~
@@ -480,15 +505,15 @@ the IR analysis.
 
 Static IR drop on each supply net is analysed with feed points on the M9 straps at a 50 um pitch in both
 directions, on a lattice centred on the die, with one point of each net at each lattice position (fifteen for
-each net at the planned size). The block has no pads and is fed by the SoC's grid at discrete
+each net at the size based on synthesis). The block has no pads and is fed by the SoC's grid at discrete
 points. Feeding each strap along its whole length would make the straps ideal and hide the drop in the block's
 mesh and via stacks. The limit under Targets is the block's share, and the SoC's drop to these points comes
 on top.
 
 The SRAM's Liberty charges 1.345 pJ on each clock edge, rising and falling, which is about 3.6 mW at 1.35 GHz,
 plus 0.13 mW of leakage. That is above the 1.5 mW given for analysis. The analysis uses the Liberty figure
-with no extra macro power, which is conservative, and the grid is sized for about 3.8 mW a macro, 56 mW for
-the fifteen. Most of the current is therefore drawn in the macro band.
+with no extra macro power, which is conservative, and the grid is sized for about 3.8 mW a macro, 64 mW for
+the seventeen. Most of the current is therefore drawn in the macro band.
 
 Clocking
 --------
@@ -558,11 +583,11 @@ hang on ordinary leaves, so that their arrival lies near the mean arrival of the
 budgets count. The flops and the clock tree use one threshold flavour.
 
 The SRAM inputs need 50 ps of hold at all corners. The SRAM clock pins are therefore an early branch of the
-tree, taken off near the root with their gate at its head and routed up the channels, and planned to arrive
-about 80 ps before the mean arrival of the registers at SS. The early edge covers the hold of the write and
-address paths without rows of hold buffers at the macro pins, and it gives the read path the same time in
-addition. The read path then has the SRAM's 218 ps clock-to-output, 240 ps with its derate, and about 560 ps
-for the wires and the read register's setup, of which 80 ps come from the early edge.
+tree, taken off near the root without a gate, routed up the channels, and planned to arrive about 80 ps
+before the mean arrival of the registers at SS. The early edge covers the hold of the write and address paths
+without rows of hold buffers at the macro pins, and it gives the read path the same time in addition. The
+read path then has the SRAM's 218 ps clock-to-output, 240 ps with its derate, and about 560 ps for the wires
+and the read register's setup, of which 80 ps come from the early edge.
 
 Throughput and latency
 ----------------------
@@ -583,9 +608,9 @@ with 7 columns of overlap on each side fits as follows.
    * - W, with the overlap
      - 254
    * - rows per stripe frame, with the drain
-     - 2,160 + 7
+     - 2,160 + 8
    * - beat cycles per video frame
-     - 16 x 2,167 x 254 = 8,806,688
+     - 16 x 2,168 x 254 = 8,810,752
    * - per second at 120 frames
      - 1.057 x 10^9
    * - share of 1.35 x 10^9 cycles
@@ -594,11 +619,11 @@ with 7 columns of overlap on each side fits as follows.
 The remaining 21.7% covers blanking, the packet beats and the gaps between rows. At 120 frames a second the
 spine may spread its rows up to a row period of 324 cycles.
 
-The latency follows from the table under Pipeline. A pixel of row ``r`` leaves the planned 43 cycles after
-the input pixel of row ``r + RADIUS`` at the same column, which is RADIUS row periods plus 43 cycles after its
-own input. This holds without stalls, with the beats of each row back to back and a constant row period, for
-all rows of the frame including the drained rows, provided the end of frame arrives as the Luverne-DOF
-interface requires.
+The latency follows from the table under Pipeline. A pixel of row ``r`` leaves the table's total number of
+cycles after the input pixel of row ``r + RADIUS`` at the same column, which is RADIUS row periods plus that
+total after its own input. This holds without stalls, with the beats of each row back to back and a constant
+row period, for all rows of the frame including the drained rows, provided the end of frame arrives as the
+Luverne-DOF interface requires.
 
 Targets
 -------
@@ -628,11 +653,11 @@ every pixel.
    * - throughput
      - ``pixels_per_kcycle`` >= 1000
      - workload run
-     - not yet run
+     - 1000 on the RTL
    * - latency beyond RADIUS row times
      - ``latency_extra_cycles`` <= 56
      - workload and gaps runs
-     - not yet run
+     - 45 on the RTL
    * - idle power
      - <= 15% of full load
      - power ratios on the routed netlist
@@ -654,4 +679,5 @@ every pixel.
      - sign-off IR analysis
      - not yet run
 
-The measured column will be filled from the first routed run and kept up to date with the run table in runs/.
+Throughput and latency were measured by the bench on the RTL. The other figures will be filled from the
+first routed run and kept up to date with the run records.
