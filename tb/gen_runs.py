@@ -9,11 +9,12 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import dof_model
 
-TAPS = 15
+TAPS = 17
 RADIUS = (TAPS - 1) // 2
 LIMIT = 4 * RADIUS
 IDLE_CYCLES = 20000
 RESET_CYCLES = 20
+MID_TRAFFIC = 16
 DEPTH = 1 << 16
 VECTORS = ROOT / "tb" / "vectors"
 GENERATOR = "tb/gen_runs.py"
@@ -22,6 +23,8 @@ OP_BEAT = 0
 OP_GAP = 1
 OP_RESET = 2
 OP_QUIET = 3
+OP_OUTPUT = 4
+OP_TAPS = 5
 OP_END = 15
 
 CONFIG = 1
@@ -58,6 +61,9 @@ class Stimulus:
 
     def wait_quiet(self, cycles):
         self.words.append((OP_QUIET, 0, 0, cycles))
+
+    def wait_output(self, beats):
+        self.words.append((OP_OUTPUT, 0, 0, beats))
 
     def packet(self, kind, tdata, extra_beats=0, start=0):
         self.beat(tdata, kind << 1 | start, int(extra_beats == 0))
@@ -138,7 +144,7 @@ def stalls():
     stimulus = Stimulus(4)
     stimulus.config(focus=400, gain=90, radius=RADIUS, ramp=5, width=40)
     stimulus.frame([[pixel(stimulus.value(), stimulus.value(), stimulus.value(), stimulus.random.randrange(300, 500))
-                     for _ in range(40)] for _ in range(18)])
+                     for _ in range(40)] for _ in range(TAPS + 1)])
 
     stimulus.config(focus=100, gain=200, radius=5, ramp=12, width=17)
     stimulus.row(stimulus.free_row(17), sof=True)
@@ -226,8 +232,8 @@ def config():
         dict(focus=0, gain=255, radius=0, ramp=7, width=45, rows=9, span=6),
         dict(focus=1023, gain=200, radius=15, ramp=3, width=32, rows=8, span=20),
         dict(focus=512, gain=0, radius=2, ramp=9, width=27, rows=7, span=500),
-        dict(focus=512, gain=64, radius=7, ramp=0, width=64, rows=10, span=28),
-        dict(focus=512, gain=64, radius=7, ramp=15, width=64, rows=10, span=28),
+        dict(focus=512, gain=64, radius=RADIUS, ramp=0, width=64, rows=10, span=LIMIT),
+        dict(focus=512, gain=64, radius=RADIUS, ramp=15, width=64, rows=10, span=LIMIT),
         dict(focus=200, gain=128, radius=4, ramp=4, width=1, rows=9, span=10),
         dict(focus=700, gain=80, radius=6, ramp=13, width=256, rows=2, span=25),
     ]
@@ -306,9 +312,10 @@ def reset():
 
     # reset in mid-row while outputs flow
     stimulus.config(focus=512, gain=64, ramp=8, width=32)
-    for y in range(11):
+    for y in range(RADIUS + 4):
         stimulus.row(stimulus.random_row(32, BLURRED), sof=y == 0)
-    stimulus.row(stimulus.random_row(32, BLURRED)[:13], tlast=False)
+    stimulus.row(stimulus.random_row(32, BLURRED)[:RADIUS + 5], tlast=False)
+    stimulus.wait_output(2 * 32)
     stimulus.reset()
 
     # reset settings, offered in the first cycle after reset
@@ -318,22 +325,24 @@ def reset():
 
     # one edge of reset during the drain
     stimulus.config(focus=200, gain=120, radius=4, ramp=10, width=24)
-    stimulus.frame([stimulus.free_row(24) for _ in range(10)])
-    stimulus.gap(60)
+    stimulus.frame([stimulus.free_row(24) for _ in range(RADIUS + 2)])
+    stimulus.wait_output(3 * 256 + (RADIUS // 2 + 1) * 24)
     stimulus.reset(1)
 
-    # configuration first after reset, then a reset while idle
+    # configuration first after reset, then two edges of reset between rows of an open frame
     stimulus.config(focus=512, gain=64, ramp=3, width=40)
-    stimulus.frame([stimulus.random_row(40, BLURRED) for _ in range(9)])
-    stimulus.wait_quiet(50)
+    for y in range(RADIUS + 4):
+        stimulus.row(stimulus.random_row(40, BLURRED), sof=y == 0)
+    stimulus.wait_output(3 * 40)
     stimulus.reset(2)
 
     # a row that no open frame takes, then a frame cut by a reset
     stimulus.row(stimulus.free_row(10))
     stimulus.config(focus=512, gain=64, ramp=3, width=16)
-    for y in range(6):
+    for y in range(RADIUS + 4):
         stimulus.row(stimulus.random_row(16, BLURRED), sof=y == 0)
-    stimulus.row(stimulus.random_row(16, BLURRED)[:9], tlast=False)
+    stimulus.row(stimulus.random_row(16, BLURRED)[:RADIUS + 1], tlast=False)
+    stimulus.wait_output(2 * 16)
     stimulus.reset(1)
 
     stimulus.config(focus=600, gain=100, ramp=12, width=16)
@@ -344,14 +353,14 @@ def reset():
 def edges():
     stimulus = Stimulus(9)
     frames = [
-        (1, RADIUS, 20),
+        (1, RADIUS, TAPS + 3),
         (256, RADIUS, 4),
         (2, RADIUS, 1),
-        (7, RADIUS, 6),
-        (8, 2, 33),
-        (15, RADIUS, 16),
+        (RADIUS, RADIUS, RADIUS - 1),
+        (RADIUS + 1, 2, 2 * TAPS + 3),
+        (TAPS, RADIUS, TAPS + 1),
         (1, RADIUS, 1),
-        (64, 1, 17),
+        (64, 1, TAPS + 2),
         (3, 1, 3),
     ]
     for width, radius, count in frames:
@@ -371,7 +380,7 @@ def sharp():
 
     # blurred rows, then sharp ones over the same slots
     stimulus.config(focus=512, gain=64, ramp=0, width=width)
-    plan = [BLURRED] * 10 + [SHARP] * 18 + [[-LIMIT, LIMIT]] * 3 + [SHARP] * 6
+    plan = [BLURRED] * 10 + [SHARP] * (TAPS + 3) + [[-LIMIT, LIMIT]] * 3 + [SHARP] * (RADIUS - 1)
     rows = [stimulus.random_row(width, choices) for choices in plan]
     rows[12] = half(0)
     rows[20] = half(1)
@@ -384,7 +393,7 @@ def sharp():
     # single pixels at and below each reach threshold
     stimulus.config(focus=512, gain=64, ramp=15, width=width)
     rows = []
-    for y in range(22):
+    for y in range(3 * RADIUS + 1):
         pixels = stimulus.random_row(width, SHARP)
         if y % 3 == 1:
             k = y // 3 + 1
@@ -399,22 +408,30 @@ def sharp():
 RUNS = [workload, partial, idle, stalls, gaps, config, errors, reset, edges, sharp]
 
 
-def expected(words):
+def expected(name, words):
     segments = [[]]
+    waits = [0]
     for op, tuser, tlast, tdata in words:
         if op == OP_BEAT:
             segments[-1].append((tdata, tuser, tlast))
+        elif op == OP_OUTPUT:
+            waits[-1] = tdata
         elif op == OP_RESET:
             segments.append([])
+            waits.append(0)
 
     # A segment that a reset cuts expects what the block gives with no further input, and the bench checks
-    # the part of it that leaves before the reset acts.
+    # the part of it that leaves before the reset acts. The reset must find output still to come.
     result = []
     for number, beats in enumerate(segments):
         if number > 0:
             result.append((OP_RESET, 0, 0, 0))
         model = dof_model.DofModel(TAPS)
-        for tdata, tuser, tlast in model.run(beats):
+        outputs = model.run(beats)
+        if number < len(segments) - 1 and not 0 < waits[number] <= len(outputs) - MID_TRAFFIC:
+            raise SystemExit(f"{name}: segment {number} waits for {waits[number]} of {len(outputs)} output beats "
+                             f"before its reset, which leaves fewer than {MID_TRAFFIC}")
+        for tdata, tuser, tlast in outputs:
             result.append((OP_BEAT, tuser, tlast, tdata))
     return result
 
@@ -432,8 +449,8 @@ def main():
     VECTORS.mkdir(parents=True, exist_ok=True)
     for run in RUNS:
         words = run().words
-        responses = expected(words)
-        write(VECTORS / f"{run.__name__}.stim", words + [(OP_END, 0, 0, 0)],
+        responses = expected(run.__name__, words)
+        write(VECTORS / f"{run.__name__}.stim", [(OP_TAPS, 0, 0, TAPS)] + words + [(OP_END, 0, 0, 0)],
               "op 47:44, tuser 43:41, tlast 40, tdata 39:0")
         write(VECTORS / f"{run.__name__}.resp", responses + [(OP_END, 0, 0, 0)],
               "op 47:44, tuser 42:41, tlast 40, tdata 39:0")

@@ -2,8 +2,8 @@
 
 module luverne_dof_tb;
 
-  // must match the default TAPS of luverne_dof and of tb/gen_runs.py
-  localparam int TAPS = 15;
+  // the default TAPS of luverne_dof, which the vectors repeat in their first word
+  localparam int TAPS = 17;
   localparam int RADIUS = (TAPS - 1) / 2;
 
   localparam int DEPTH = 1 << 16;
@@ -13,13 +13,21 @@ module luverne_dof_tb;
   localparam int END_QUIET = 300;
   localparam int MAX_REPORTS = 10;
   localparam int IDLE_CYCLES = 20000;
+  localparam int HELD_BEATS = 2;
+  localparam int RESET_WIDTH = 256;
 
   localparam logic [3:0] OP_BEAT = 4'd0;
   localparam logic [3:0] OP_GAP = 4'd1;
   localparam logic [3:0] OP_RESET = 4'd2;
   localparam logic [3:0] OP_QUIET = 4'd3;
+  localparam logic [3:0] OP_OUTPUT = 4'd4;
+  localparam logic [3:0] OP_TAPS = 4'd5;
   localparam logic [3:0] OP_END = 4'd15;
   localparam logic [47:0] NOT_LOADED = {4'he, 44'h0};
+
+  localparam logic [1:0] PIXEL_ROW = 2'd0;
+  localparam logic [1:0] CONFIGURATION = 2'd1;
+  localparam logic [1:0] END_OF_FRAME = 2'd2;
 
   // ports
   logic core_clk = 1'b0;
@@ -114,6 +122,18 @@ module luverne_dof_tb;
   longint last_pixel_cycle = 0;
   longint input_cycle [DEPTH];
   longint row_start_cycle [DEPTH];
+
+  // input holds of fills and drains
+  int shadow_width = RESET_WIDTH;
+  int frame_width = RESET_WIDTH;
+  bit in_frame_row = 1'b0;
+  int row_beats = 0;
+  longint hold_start = 0;
+  longint hold_end = 0;
+  string hold_cause = "";
+  int held_beats = 0;
+  int holds = 0;
+  int held_most = 0;
 
   // sink state
   int expect_index = 0;
@@ -233,21 +253,67 @@ module luverne_dof_tb;
   end
 
   // input monitor
+  // While the decoder makes fill or drain beats it takes no input, so only the input slice's two entries
+  // may fill. A fill lasts W - n cycles and a drain at least RADIUS * W, since T >= W and stalls only add,
+  // which bounds the hold from below in port cycles whatever the sink does.
+  function automatic void start_hold(int cycles, string cause);
+    holds++;
+    if (cycle + cycles > hold_end) begin
+      hold_start = cycle;
+      hold_end = cycle + cycles;
+      hold_cause = cause;
+      held_beats = 0;
+    end
+  endfunction
+
+  function automatic void check_hold();
+    if (cycle >= hold_end)
+      return;
+    held_beats++;
+    if (held_beats > held_most)
+      held_most = held_beats;
+    if (held_beats > HELD_BEATS)
+      report_error({$sformatf("stimulus word %0d taken %0d cycles after the %s at cycle %0d, ", source_index,
+                              cycle - hold_start, hold_cause, hold_start),
+                    $sformatf("beat %0d taken in a hold of at least %0d cycles, where at most %0d may wait", held_beats,
+                              hold_end - hold_start, HELD_BEATS)});
+  endfunction
+
   function automatic void note_input();
+    check_hold();
     if (packet_start) begin
       in_measured_row = 1'b0;
-      if (s_axis_tuser[2:1] == 2'd0 && s_axis_tuser[0]) begin
+      in_frame_row = 1'b0;
+      if (s_axis_tuser[2:1] == CONFIGURATION)
+        shadow_width = int'(s_axis_tdata[33:26]) + 1;
+      if (s_axis_tuser[2:1] == PIXEL_ROW && s_axis_tuser[0]) begin
+        if (frame_open)
+          start_hold(RADIUS * frame_width, "start of frame in an open frame");
         frame_count++;
         frame_open = 1'b1;
+        frame_width = shadow_width;
       end
-      if (s_axis_tuser[2:1] == 2'd0 && frame_open && frame_count == 1) begin
+      if (s_axis_tuser[2:1] == PIXEL_ROW && frame_open) begin
+        in_frame_row = 1'b1;
+        row_beats = 0;
+      end
+      if (s_axis_tuser[2:1] == PIXEL_ROW && frame_open && frame_count == 1) begin
         in_measured_row = 1'b1;
         if (measured_rows < DEPTH)
           row_start_cycle[measured_rows] = cycle;
         measured_rows++;
       end
-      if (s_axis_tuser[2:1] == 2'd2)
+      if (s_axis_tuser[2:1] == END_OF_FRAME && frame_open) begin
+        start_hold(RADIUS * frame_width, "end of frame");
         frame_open = 1'b0;
+      end
+    end
+    if (in_frame_row) begin
+      row_beats++;
+      if (s_axis_tlast && row_beats < frame_width)
+        start_hold(frame_width - row_beats, "short row");
+      if (row_beats >= frame_width)
+        in_frame_row = 1'b0;
     end
     if (in_measured_row) begin
       if (measured_pixels == 0)
@@ -265,6 +331,9 @@ module luverne_dof_tb;
     if (!core_rst_n) begin
       packet_start = 1'b1;
       frame_open = 1'b0;
+      in_frame_row = 1'b0;
+      shadow_width = RESET_WIDTH;
+      hold_end = 0;
     end else if (running && s_axis_tvalid && s_axis_tready) begin
       note_input();
     end
@@ -274,6 +343,10 @@ module luverne_dof_tb;
   function automatic void skip_segment();
     $display("segment %0d: %0d output beats before reset, %0d left unchecked", segment, segment_checked,
              expected_left());
+    if (segment_checked == 0)
+      report_error($sformatf("segment %0d: reset before any of its output beats left", segment));
+    if (expected_left() == 0)
+      report_error($sformatf("segment %0d: reset after all of its output beats had left", segment));
     while (expect_index < DEPTH && resp[expect_index][47:44] == OP_BEAT)
       expect_index++;
     if (resp[expect_index][47:44] == OP_RESET) begin
@@ -446,6 +519,13 @@ module luverne_dof_tb;
     source_scheduled = 1'b0;
   endtask
 
+  task automatic wait_output(int beats);
+    s_axis_tvalid <= 1'b0;
+    @(negedge core_clk);
+    while (segment_checked < beats)
+      @(negedge core_clk);
+  endtask
+
   task automatic run_source();
     logic [47:0] word;
     while (!source_done) begin
@@ -455,6 +535,8 @@ module luverne_dof_tb;
         OP_GAP: hold_idle(int'(word[31:0]), source_index == idle_index);
         OP_RESET: apply_reset(int'(word[31:0]));
         OP_QUIET: wait_quiet(int'(word[31:0]));
+        OP_OUTPUT: wait_output(int'(word[31:0]));
+        OP_TAPS: ;
         OP_END: source_done = 1'b1;
         default: stop_failed($sformatf("stimulus word %0d has op %0d", source_index, word[47:44]));
       endcase
@@ -476,6 +558,7 @@ module luverne_dof_tb;
         measure_throughput = 1'b1;
         full_rate = 1'b1;
         measure_latency = 1'b1;
+        constant_latency = 1'b1;
       end
       "partial": full_rate = 1'b1;
       "idle": idle_window = 1'b1;
@@ -522,6 +605,12 @@ module luverne_dof_tb;
             stop_failed($sformatf("stimulus word %0d: reset of no cycle", i));
         end
         OP_QUIET: scheduled += longint'(stim[i][31:0]);
+        OP_OUTPUT: ;
+        OP_TAPS: begin
+          if (i != 0 || stim[i][31:0] != TAPS)
+            stop_failed($sformatf("stimulus word %0d: vectors for TAPS %0d, the bench has TAPS %0d", i, stim[i][31:0],
+                                  TAPS));
+        end
         OP_END: stim_end = i;
         default: stop_failed($sformatf("stimulus word %0d has op %0d", i, stim[i][47:44]));
       endcase
@@ -536,6 +625,8 @@ module luverne_dof_tb;
     end
     if (stim_end < 1 || resp_end < 1)
       stop_failed($sformatf("%s.stim or %s.resp missing, empty or without an end marker", base, base));
+    if (stim[0][47:44] != OP_TAPS)
+      stop_failed($sformatf("%s.stim does not begin with its TAPS", base));
     if (stim_resets != resp_resets)
       stop_failed($sformatf("%0d resets in the stimulus, %0d boundaries in the response", stim_resets, resp_resets));
     if (idle_window) begin
@@ -619,6 +710,7 @@ module luverne_dof_tb;
       $display("FIGURE idle_start_ns %0d", longint'($ceil(idle_start_ns)));
       $display("FIGURE idle_end_ns %0d", longint'($floor(idle_end_ns)));
     end
+    $display("input holds: %0d fills and drains, at most %0d beats taken during one", holds, held_most);
     $display("FIGURE cycles %0d", cycle);
   endtask
 
