@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/settings/route.tcl
+set reports $results/reports/route
+
+# global route
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $reports.congestion.rpt
+estimate_parasitics -global_routing
+
+# The port delays count from the register nearest the mean clock arrival, which the constraints pick
+# as they are read, so they are read once the wires are known.
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# Fill goes in ahead of detailed routing, since decap cells laid after it can break spacing to its wires.
+filler_placement $fill_cells
+global_connect
+
+# detailed route
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $reports.drc.rpt
+check_placement
+
+write_stage
+
+# reports
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes ss -group_path_count 20 -digits 1 > $reports.timing.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $reports.hold.rpt
+report_tns -digits 1 > $reports.tns.rpt
+report_wns -digits 1 > $reports.wns.rpt
+report_design_area > $reports.area.rpt

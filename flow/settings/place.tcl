@@ -1,0 +1,5 @@
+# global placement
+set place_density 0.60
+
+# scan
+set scan_chains 16

@@ -1,0 +1,16 @@
+# corners
+set corners {ss ff}
+
+# line buffer SRAM
+set macro_master fakeram_256x64
+
+# cells that no step may add or size to
+# Scan flops may be sized among the RVT SDFH cells alone, so that flops keep one flavour.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL* SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL}
+
+# layers
+set signal_layers M1-M7
+set clock_layers M4-M7
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on M5 and above at 19.
+set clock_wire_layer M5
