@@ -1,0 +1,63 @@
+PNR_TOP ?= $(SYNTH_TOP)
+PNR_NETLIST ?= $(SYNTH_NETLIST)
+PNR_SDC ?= constraints/luverne_dof_func.sdc
+PNR_DIR ?= build/pnr
+PNR_STAGES := setup floorplan place cts route eco final
+
+PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_TOP=$(PNR_TOP) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+    PNR_LIBS_SS="$(KIT_LIBS_SS) $(KIT_SRAM_LIB)" PNR_LIBS_FF="$(KIT_LIBS_FF) $(KIT_SRAM_LIB)" \
+    PNR_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)" PNR_RC=$(KIT_RC) PNR_PLATFORM=$(KIT_SOURCE)
+
+# inputs of each stage, by content
+pnr_common := flow/setup.tcl flow/settings/setup.tcl
+pnr_inputs_setup = $(pnr_common) $(PNR_NETLIST)
+pnr_inputs_floorplan = $(pnr_common) flow/floorplan.tcl flow/settings/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
+    flow/luverne_dof.pins $(PNR_DIR)/setup.odb
+pnr_inputs_place = $(pnr_common) flow/place.tcl flow/settings/place.tcl flow/scan.tcl $(PNR_SDC) $(PNR_DIR)/floorplan.odb
+pnr_inputs_cts = $(pnr_common) flow/cts.tcl flow/settings/cts.tcl flow/settings/place.tcl flow/scan.tcl $(PNR_SDC) \
+    $(PNR_DIR)/place.odb
+pnr_inputs_route = $(pnr_common) flow/route.tcl flow/settings/route.tcl $(PNR_SDC) $(PNR_DIR)/cts.odb
+pnr_inputs_eco = $(pnr_common) flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl $(PNR_SDC) $(PNR_DIR)/route.odb
+pnr_inputs_final = $(pnr_common) flow/final.tcl flow/settings/final.tcl $(PNR_SDC) $(PNR_DIR)/eco.odb
+
+pnr_input_floorplan := $(PNR_DIR)/setup.odb
+pnr_input_place := $(PNR_DIR)/floorplan.odb
+pnr_input_cts := $(PNR_DIR)/place.odb
+pnr_input_route := $(PNR_DIR)/cts.odb
+pnr_input_eco := $(PNR_DIR)/route.odb
+pnr_input_final := $(PNR_DIR)/eco.odb
+
+.PHONY: $(PNR_STAGES) $(addprefix redo-,$(PNR_STAGES)) outline
+
+$(PNR_STAGES): %: $(PNR_DIR)/%.odb
+
+# A stage runs again when the content of one of its inputs changed, which the stamp records; dates alone
+# never start it.
+$(PNR_DIR)/stamps/setup.sha: $(PNR_NETLIST) $(KIT_FILES)
+$(PNR_DIR)/stamps/floorplan.sha: $(PNR_DIR)/setup.odb
+$(PNR_DIR)/stamps/place.sha: $(PNR_DIR)/floorplan.odb
+$(PNR_DIR)/stamps/cts.sha: $(PNR_DIR)/place.odb
+$(PNR_DIR)/stamps/route.sha: $(PNR_DIR)/cts.odb
+$(PNR_DIR)/stamps/eco.sha: $(PNR_DIR)/route.odb
+$(PNR_DIR)/stamps/final.sha: $(PNR_DIR)/eco.odb
+
+$(PNR_DIR)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(PNR_ENV) $(PNR_RUN)"; sha256sum $(pnr_inputs_$*); } >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PNR_DIR)/%.odb: $(PNR_DIR)/stamps/%.sha
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	@echo "layout stage $*"
+	@$(PNR_ENV) PNR_STAGE=$* $(if $(pnr_input_$*),PNR_INPUT=$(pnr_input_$*)) \
+	    $(PNR_RUN) -log $(PNR_DIR)/logs/$*.log flow/$*.tcl >/dev/null 2>&1 \
+	    || { tail -n 40 $(PNR_DIR)/logs/$*.log; exit 1; }
+	@test -f $@
+
+$(addprefix redo-,$(PNR_STAGES)): redo-%:
+	rm -f $(PNR_DIR)/stamps/$*.sha
+	$(MAKE) $*
+
+# outline numbers from the synthesized netlist
+outline: $(PNR_DIR)/setup.odb
+	@$(PNR_ENV) PNR_STAGE=outline PNR_INPUT=$< $(PNR_RUN) flow/outline.tcl 2>&1 | grep -A20 "^# outline"
