@@ -69,15 +69,29 @@ proc scan_is_free {iterm} {
     expr {[string match TIE* [$master getName]] || [$master findMTerm SI] ne "NULL"}
 }
 
-# The end of each chain takes over the scan output, behind the port buffers in front of it.
-proc scan_close {bterm net} {
-    set driver [scan_driver [$bterm getNet]]
-    if {[scan_is_free $driver]} {
-        $bterm disconnect
-        $bterm connect $net
-        return
+proc scan_loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
     }
+    return $count
+}
+
+# The end of each chain takes over the scan output. It walks back from the port through the buffers that
+# serve the port alone, and rewires the first input whose net is free (a tie or an earlier chain end) or
+# also feeds other logic, so that no functional load is ever moved onto the chain.
+proc scan_close {bterm net} {
+    set sink $bterm
     while {1} {
+        set old [$sink getNet]
+        set driver [scan_driver $old]
+        if {[scan_is_free $driver] || [scan_loads $old] > 1} {
+            $sink disconnect
+            $sink connect $net
+            return
+        }
         set inputs {}
         foreach iterm [[$driver getInst] getITerms] {
             if {[$iterm isInputSignal]} {
@@ -87,13 +101,7 @@ proc scan_close {bterm net} {
         if {[llength $inputs] != 1} {
             error "[$bterm getName] is driven by logic, not by a tie or a chain"
         }
-        set input [lindex $inputs 0]
-        set driver [scan_driver [$input getNet]]
-        if {[scan_is_free $driver]} {
-            $input disconnect
-            $input connect $net
-            return
-        }
+        set sink [lindex $inputs 0]
     }
 }
 
