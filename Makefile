@@ -1,0 +1,66 @@
+.DELETE_ON_ERROR:
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/check.mk
+
+PYTHON_EXE ?= python3
+KIT_GDS := $(foreach vt,R L SL,$(KIT_SOURCE)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: layout gds picture check-floorplan
+
+layout: gds check-floorplan picture
+
+# GDS merge
+gds: $(PNR_DIR)/final/$(PNR_TOP).gds
+
+$(PNR_DIR)/final/$(PNR_TOP).gds: $(PNR_DIR)/final.odb scripts/gds.py
+	$(PYTHON_EXE) scripts/gds.py --def $(PNR_DIR)/final/$(PNR_TOP).def --tech $(KIT_SOURCE)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)) $(addprefix --gds ,$(KIT_GDS)) \
+	    --allow-empty '^fakeram_256x64$$' --top $(PNR_TOP) --output $@
+
+# layout pictures
+picture: $(PNR_DIR)/pictures/place.png
+
+$(PNR_DIR)/pictures/%.png: $(PNR_DIR)/%.odb scripts/picture.tcl scripts/png_palette.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)" \
+	    PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE_PNG=$(@D)/$*.full.png PICTURE_RESOLUTION=0.25 \
+	    openroad -gui -no_splash -threads $(THREADS) -exit scripts/picture.tcl >$(PNR_DIR)/logs/picture_$*.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/picture_$*.log; exit 1; }
+	python3 scripts/png_palette.py $(@D)/$*.full.png $@
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(PNR_DIR)/place.odb
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/place.def --flow flow $(addprefix --lef ,$(KIT_CELL_LEFS) $(KIT_SRAM_LEF))
+
+include tools/sim.mk
+
+SIGNOFF_CONFIG := signoff/luverne_dof.toml
+
+.PHONY: ci bench-signoff early layout-gate equivalence-final signoff signoff-run
+
+# RTL and testbench checks of sign-off
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# constraints and taps on the placed design
+early: $(PNR_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out build/signoff/early
+
+# router DRC and slack of the last stage against the pending list
+layout-gate: $(PNR_DIR)/final.odb
+	python3 checks/layout_gate.py --reports $(PNR_DIR)/reports --pending signoff/pending
+
+# the routed netlist against the RTL
+equivalence-final: $(PNR_DIR)/final.odb
+	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_DIR)/final/$(PNR_TOP).v
+
+ci: check-model check-vectors bench-signoff final early check-floorplan layout-gate equivalence-final
+
+# whole sign-off from the built layout, then the project's own checks
+signoff-run: layout
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/luverne_dof
+
+signoff: signoff-run
+	$(MAKE) checks
