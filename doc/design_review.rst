@@ -1,12 +1,13 @@
 Luverne-DOF design review
 =========================
 
-The architecture was reviewed against the requirements before design work, by working concrete cases through
-it and recomputing its budgets. Each fault below was shown with a failing case, and the architecture carries
-its fix. Rows R1 to R11 come from the review of the plan, and rows C1 to C5 from the review of the changes that
-followed. The failing cases were worked at TAPS 15, the value planned then. A serious fault gives wrong
-pixels, wrong timing at the ports or a missed target. A minor one gives an unknown value, a misleading figure
-or a weak rule without harm to the pixels.
+The architecture was reviewed against the requirements before design work, by working concrete cases through it
+and recomputing its budgets. Each fault below was shown with a failing case, and the architecture or the layout
+flow carries its fix. Rows R1 to R11 come from the review of the plan, and rows C1 to C5 from the review of the
+changes that followed. Their failing cases were worked at TAPS 15, the value planned then. Rows P1 and P2 come
+from the first layouts at TAPS 17 and their sign-off runs. A serious fault gives wrong pixels, wrong timing at
+the ports or a missed target. A minor one gives an unknown value, a misleading figure or a weak rule without
+harm to the pixels.
 
 Bench runs are named by their test (workload, idle, partial, stalls, gaps, config, errors, reset, edges,
 sharp). Other checks are named by what they measure.
@@ -129,3 +130,21 @@ sharp). Other checks are named by what they measure.
      - The CoC unit gives fill and drain beats RGB 0 and CoC 0. A CoC of 0 has no coverage at any distance of
        one or more, so these beats weigh only as a centre in both passes, and no mask is stored.
      - errors, with short rows
+   * - P1
+     - In layout L1 the routed netlist differed from the RTL in four registers, and every bench run failed on it
+       at gate level. When a chain end took over its scan output, the stitch rewired the input of the first
+       buffer behind the port whose driver was a scan flop. After placement repair such a buffer also drove
+       functional loads, and they moved onto the chain end.
+     - serious
+     - A chain end walks back only through buffers that serve the port alone, and rewires the first net that is
+       free or also feeds other logic, at the sink side, so no functional load moves.
+     - the proof of the routed netlist against the RTL in CI (``make equivalence-final``), and sign-off's rtl,
+       equiv and gatesim checks
+   * - P2
+     - The deck flagged layout L2 in the whole sign-off run ``full2``. The M6 pads in the via stacks of the
+       SRAM grid were as tall as the M8 strap and broke M6.W.2, and router wires on M1 widened the cells' M1
+       pins over their V0 cuts and broke V0.M1.AUX.3.
+     - serious
+     - The stacks from M5 to M8 take M6 and M7 pads of minimum width, and signals route from M2, so M1 stays
+       inside the cells.
+     - the sign-off drc check

@@ -29,11 +29,12 @@ After the end of frame the block takes no input for about RADIUS row periods whi
 Output to the compositor
 ------------------------
 
-Each output row leaves RADIUS row periods plus a fixed number of cycles after its own input row. The fixed
-part is the bench figure ``latency_extra_cycles``, given under Targets in the Luverne-DOF specification. The
-compositor delays the sharp image by the same amount. ``m_axis_tuser[0]`` marks the first beat of each
-stripe, and ``m_axis_tuser[1]`` marks the last beat of a row that the block had to repair because its input
-row was short or long. Each output beat also carries the pixel's own CoC for the blend.
+Each output row leaves RADIUS row periods plus a fixed number of cycles after its own input row. The fixed part
+is the total of the table under Pipeline in the Luverne-DOF specification, which the bench measures as
+``latency_extra_cycles``. The compositor delays the sharp image by the same amount. ``m_axis_tuser[0]`` marks
+the first beat of each stripe, and ``m_axis_tuser[1]`` marks the last beat of a row that the block had to
+repair because its input row was short or long. Each output beat also carries the pixel's own CoC for the
+blend.
 
 The sink should hold ``m_axis_tready`` high. Backpressure stops the whole block, and after at most two beats
 also the input.

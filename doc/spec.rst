@@ -321,9 +321,9 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` inside ``dof_clock_gate`` (pins CLK, ENA, 
 valid and ``advance``. Each pass also has a unit gate above its stage gates, enabled by the pass's input valid
 or any valid inside the pass, so that it is open on the edge that captures the first pixel after an idle time.
 Nearly all flops sit behind a gate, and their share is one of the targets. An idle block clocks only the root
-of the tree, the SRAM branch, the control registers and the two slices.
+of the tree, the SRAM clock buffers, the control registers and the two slices.
 
-The SRAM clock pins are not gated. They hang on an early branch of the tree (see Clock tree), and ``ce``
+The SRAM clock pins are not gated. They hang on early buffers of the tree (see Clock tree), and ``ce``
 selects the edges at which a macro reads or writes.
 
 Gating by stage alone does not reach the partial-load target, because the window, the read registers and the
@@ -357,11 +357,19 @@ reported but are not a target.
 Scan and reset
 --------------
 
-Every flop is a scan flop, ``SDFHx1_ASAP7_75t_R``, stitched by placement after a first global placement into
-16 chains whose lengths differ by one flop at most. The cell has only QN, so each chain inverts the data at
+Every flop is a scan flop, ``SDFHx1_ASAP7_75t_R``. The cell has only QN, so each chain inverts the data at
 each stage. The SRAMs are not scanned. ``scan_en`` drives the shift enable of the flops and the SE pin of the
 clock gates, so all gates are open in shift. The RTL carries the scan ports, and the chains are inserted by
 the layout flow. A scan shift simulation runs through each chain.
+
+The floorplan swaps each flop of the netlist for its scan twin in place. After the first global placement the
+flops are parted from west to east into 16 stripes of equal count, one for each chain, so the lengths of the
+chains differ by one flop at most. Each chain runs up the west half of its stripe and down the east half, row
+by row, so that it starts and ends near the pin edge. After the clock tree each chain is reordered so that the
+flops of one clock leaf follow each other, which keeps most links within a leaf, where they need no hold
+buffers. The leaves, and the flops within each leaf, keep the order up and down the stripe. The end of a chain
+takes over its scan output only through buffers that serve the port alone, so no functional load is moved onto
+a chain.
 
 ``core_rst_n`` is registered at the port and passes through two more register levels of ``dof_reset``, whose
 leaves drive the synchronous reset of the control registers only. All leaves are at the same depth, so all
@@ -376,79 +384,110 @@ Physical plan
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-The outline is a 2:1 rectangle with its long edge south, sized for 62% utilization (standard cells and macros
-over the core) at the first placement, and frozen at RTL freeze. The core lies 1.08 um (four rows) inside the
-die on each side.
+The die is a 2:1 rectangle with its long edge south. The core lies 2.16 um inside the die on the west and
+east sides and 1.08 um (four rows) on the south and north sides, and it holds 484 rows of 4,840 sites. The
+core was sized for 62% utilization by the synthesized cells and macros. Whole rows and sites, and a height that
+puts the SRAMs on the M4 track grid (see Floorplan), bring it to 61.3%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 40 60
 
-   * - Quantity at synthesis
+   * - Quantity
      - Value
-   * - standard cells
-     - 64,689, 9,245 um²
+   * - die
+     - (0, 0) to (265.68, 132.84) um, 35,293 um²
+   * - core
+     - (2.16, 1.08) to (263.52, 131.76) um, 261.36 x 130.68 um, 34,155 um²
+   * - standard cells at synthesis
+     - 61,682, 9,011 um²
    * - macros
      - 17 of 16.72 x 42.0 um, 11,938 um²
-   * - cells and macros
-     - 21,183 um²
-   * - core at 62%
-     - about 34,200 um², near 262 x 131 um
-   * - die
-     - about 264 x 133 um
+   * - utilization at synthesis
+     - 61.3%, 20,949 um² of cells and macros
+   * - utilization after placement
+     - 65%
+   * - utilization at the final stage
+     - 67%
 
-The cells were counted at the first synthesis with the settings that the sign-off flow uses (multi-Vt,
-timing-driven mapping, kept registers and clock gates), and TAPS was set within 7 to 17 to come nearest the
+The synthesis figures are those of run S2 in the run table (Runs), on the frozen RTL, and the utilization
+after placement and at the final stage is that of layout L2. Buffers for fan-out, the clock tree and hold are
+added in layout and are not in the synthesis count.
+
+TAPS was set by a size rule at the first synthesis, with the settings that the sign-off flow uses (multi-Vt,
+timing-driven mapping, kept registers and clock gates). TAPS was chosen within 7 to 17 to come nearest the
 planned 77,000 cells. TAPS 13, 15 and 17 gave 53,118, 58,645 and 64,689 cells, so TAPS is 17 and RADIUS is 8.
-The macro count follows TAPS by the same rule, so the 15 SRAMs planned with TAPS 15 become 17. Even at 17
-taps synthesis gives about 16% fewer cells than planned, so the planned size of about 77,000 cells is
-corrected to the measured count, and nothing is padded. The settings and the counts are recorded in the run
-record First synthesis. The outline above is based on synthesis and holds until the first placement fixes
-it. Buffers for fan-out, the clock tree and hold are added in layout and are not in the count.
+The macro count follows TAPS by the same rule, so the 15 SRAMs planned with TAPS 15 become 17. Even at 17 taps
+synthesis gives fewer cells than planned, so the planned size of about 77,000 cells is corrected to the
+measured count, and nothing is padded. The settings and the counts are recorded in the run record First
+synthesis.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``ae0a738``. The freeze covers the RTL and the SRAM's simulation model (the
+folders ``rtl`` and ``sim``) as they stand at that commit, and from then on the outline above is fixed. A later
+change to the RTL needs a reason from a run record, a design review or a failing test.
 
 Floorplan
 ~~~~~~~~~
 
-The macros stand in a band along the north edge of the core, away from the pin edge, in stacks of two. A stack
-is two macros one above the other, 1.08 um apart, so the band is 85.1 um deep. Neighbouring stacks are
-mirrored (MY on the west, R0 on the east), so that their pin edges face one shared channel. The channels are
-15 um wide and hold tapped rows of cells, where the read registers and the input buffers of the four macros
-beside each channel are placed. Each macro has a keep-out of 1.08 um for cells on all its edges, and the back
-edges of neighbouring pairs are 2.16 um apart, the width of two keep-outs. Eight stacks of two form four
-pairs. The ninth stack, at the east end, holds the seventeenth macro alone at the top, in MY, so that its pins
-face the rows at the east end of the band. The band is about 219 um wide and centred, which leaves about 21 um
-of rows at each end.
+The SRAMs stand in a band along the north edge of the core, away from the pin edge, in nine columns. Each of the
+first eight columns from the west is a stack of two SRAMs, and the ninth holds the seventeenth SRAM alone at
+the top. The upper SRAMs meet the north edge of the core, so the band reaches from y 47.664 um to 131.76 um.
+An SRAM has all its pins on one long edge, which faces west in R0. Neighbouring columns are mirrored, MY for
+the first column and every second one after it and R0 for the others, so that each pair of columns turns its
+pin edges to one shared channel and the backs of two pairs touch. The first column stands against the west edge
+of the core, and the channel of the ninth column lies against the east edge.
 
 ::
 
    north
-   +-----------------------------------------------------------------------+
-   |         +--+   +--+ +--+   +--+ +--+   +--+ +--+   +--+ +--+          |
-   |         |MY|ch |R0| |MY|ch |R0| |MY|ch |R0| |MY|ch |R0| |MY|          |
-   |         +--+   +--+ +--+   +--+ +--+   +--+ +--+   +--+ +--+          |
-   |         |MY|ch |R0| |MY|ch |R0| |MY|ch |R0| |MY|ch |R0|               |
-   |         +--+   +--+ +--+   +--+ +--+   +--+ +--+   +--+               |
-   |                                                                       |
-   |  decoder, CoC, window,       vertical pass          output slice      |
-   |  horizontal pass             (L0 above it)                            |
-   +-----------------------------------------------------------------------+
-     s_axis                   clock, reset, scan                 m_axis
+   +--------------------------------------------------------------+
+   |+--+      +--+--+      +--+--+      +--+--+      +--+--+      |
+   ||MY|  ch  |R0|MY|  ch  |R0|MY|  ch  |R0|MY|  ch  |R0|MY|  ch  |
+   |+--+      +--+--+      +--+--+      +--+--+      +--+--+      |
+   ||MY|  ch  |R0|MY|  ch  |R0|MY|  ch  |R0|MY|  ch  |R0|         |
+   |+--+      +--+--+      +--+--+      +--+--+      +--+         |
+   |                                                              |
+   |  input slice, decoder,  horizontal      vertical     output  |
+   |  CoC unit, window       pass            pass         slice   |
+   +--------------------------------------------------------------+
+     s_axis                clock, reset, scan               m_axis
    south, all pins
 
-The horizontal pass sits in the south-west, beside the input pins, together with the decoder, the CoC unit and
-the window. The vertical pass sits south of the middle of the band, where the sixteen read buses meet, and
-the output slice sits in the south-east beside the output pins. The write bus (address, data and the
-seventeen write enables) is broadcast from L0, which is placed by the middle of the band. The region south of
-the band is about 46 um deep, and the channels and the ends of the band take the rest of the cells. The cells
-of the synthesized netlist then fill about 43% of the area that the macros leave free.
+The five channels share equally the width that the nine columns leave, 261.36 um less nine times 16.72 um, and
+are 22.175 um wide each. The floorplan stops with an error if a channel would come out narrower than 19 um,
+which is 15 um of rows between two keep-outs.
+
+Each SRAM has a keep-out of 2.0 um on all sides, in which the rows are cut, so the rows in a channel are
+18.1 um wide. No rows lie between the two SRAMs of a stack or between backs that touch. The two SRAMs of a
+stack stand 0.096 um apart, two M4 pitches, because abutted SRAMs break the M4 spacing rule. The lowest pin of
+the upper SRAM, 0.048 um above its edge, would lie too near the obstruction of the lower one, and a narrower
+gap would not leave the 0.072 um that wide M4 needs. The lower edge of every SRAM lies on a whole number of M4
+pitches (0.048 um), so that its M4 pins fall on the M4 tracks.
+
+South of the band 165 rows, 44.6 um deep, run across the whole core. At the east end, below the lone SRAM of
+the ninth column, the rows of the east channel reach west to the keep-out of the eighth column. Tap cells,
+``TAPCELL_ASAP7_75t_R``, stand in a checkerboard at a distance of 25 um. Each row has a tap about every 50 um,
+offset by 25 um from the taps of the rows beside it. The same cell closes both ends of every row, also where a
+row stops at a keep-out.
+
+Placement is timing-driven, with no regions. In layout L2 the placer put the input slice, the decoder, the CoC
+unit and the window in the south-west near the input pins, the horizontal pass in the west half of the core,
+the vertical pass in the east half and the output slice in the south-east near the output pins. Most cells of
+the line buffer lie in the channels beside the SRAMs. The synthesized cells fill about 44% of the 20,330 um² of
+rows that the SRAMs and their keep-outs leave.
 
 Pins
 ~~~~
 
-All 126 signal pins are on the south edge, on M5, at a pitch of 1.92 um and centred on the edge. They follow
-the spine's bit order, with the input stream first, then the output stream, and the LSB of each bus at the west
-end. The clock, reset and scan group lies between the two streams, at the middle of the edge. The project
-writes the pin order file.
+All 126 signal pins are on the south edge, on M5. They are spread evenly over the width of the core, one every
+2.074 um (261.36 um over 126), and each is moved to the nearest M5 track, so that neighbouring pins stand
+2.064 or 2.112 um apart. They follow the spine's bit order, with the input stream first, then the clock, reset
+and scan group, then the output stream, and the LSB of each bus at the west end. The project writes the pin
+order file, which lists the pins from west to east, and the floorplan stops if the file does not name every
+signal port exactly once.
 
 .. list-table::
    :header-rows: 1
@@ -498,17 +537,44 @@ writes the pin order file.
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
-Signals and the clock route on M1 to M7. M8 and M9 carry only power. The grid uses the cells' M1 rails, via
-stacks up to straps on M8 (horizontal) and M9 (vertical), and a macro grid that joins the macros' M4 supply pins
-to the straps above them. The width and pitch of the straps are set by the power-grid script and checked with
-the IR analysis.
+Signals route on M2 to M7 and the clock on M4 to M7. M1 stays inside the cells, because router wires on M1
+widen the cells' M1 pins over their V0 cuts, which the deck flags under rule V0.M1.AUX.3. M8 and M9 carry
+power only.
 
-Static IR drop on each supply net is analysed with feed points on the M9 straps at a 50 um pitch in both
-directions, on a lattice centred on the die, with one point of each net at each lattice position (fifteen for
-each net at the size based on synthesis). The block has no pads and is fed by the SoC's grid at discrete
-points. Feeding each strap along its whole length would make the straps ideal and hide the drop in the block's
-mesh and via stacks. The limit under Targets is the block's share, and the SoC's drop to these points comes
-on top.
+The core grid has the cells' rails on M1 and M2 and straps on M9, 1.6 um wide, with each net at a pitch of
+7.2 um and VDD and VSS alternating. The rails climb to every M9 strap they cross through a single-cut via
+stack with pads of minimum width on M3 to M8, so that a stack closes no more than one track on each of M3 to
+M7. The M9 straps are the block's supply pins.
+
+Each SRAM has a grid of its own that joins the macro's M4 supply pins to the M9 straps. M5 straps, 0.12 um wide
+at a pitch of 2.4 um, cross the M4 pins, and M8 straps, 1.6 um wide at a pitch of 10.8 um, lead up to M9. The
+via stacks from M5 to M8 have M6 and M7 pads of minimum width, because a pad as tall as the M8 strap breaks the
+M6 width rule M6.W.2, which limits an M6 shape to 640 nm across its direction. M8 runs over the SRAMs only,
+since over the rows it would lie along the rails and cut their stacks.
+
+Static IR drop is analysed at 0.7 V with the power of the workload run. The block has no pads and is fed by
+the SoC's grid at discrete points, so the sign-off configuration feeds each net at 15 points, one at each
+position of a 50 um lattice centred on the die, moved along x to the nearest M9 strap of the net. The lattice
+lies at x 32.84 um to 232.84 um and y 16.42 um to 116.42 um, and the points are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Net
+     - x on the M9 strap (um)
+     - y (um)
+   * - VDD
+     - 36.36, 79.56, 129.96, 180.36, 230.76
+     - 16.42, 66.42, 116.42
+   * - VSS
+     - 32.76, 83.16, 133.56, 183.96, 234.36
+     - 16.42, 66.42, 116.42
+
+Feeding each strap along its whole length would make the straps ideal and hide the drop in the block's mesh and
+via stacks. Fed that way, the whole sign-off run ``full2`` on layout L2 gave 1.50% on VDD and 1.55% on VSS. The
+figure at the feed points is given in the Status table of the top-level Luverne-DOF document. The limit under
+Targets is the block's share, and the SoC's drop to these points comes on top.
 
 The SRAM's Liberty charges 1.345 pJ on each clock edge, rising and falling, which is about 3.6 mW at 1.35 GHz,
 plus 0.13 mW of leakage. That is above the 1.5 mW given for analysis. The analysis uses the Liberty figure
@@ -577,17 +643,29 @@ insertion delay of its sub-tree. The registered ``advance`` reaches each gate's 
 Clock tree
 ~~~~~~~~~~
 
-The tree starts at the ``core_clk`` pin on the south edge. Each clock gate is placed at the root of its
-group's sub-tree, and the unit gates of the passes above their stage gates. The port registers of both streams
-hang on ordinary leaves, so that their arrival lies near the mean arrival of the registers, from which the port
-budgets count. The flops and the clock tree use one threshold flavour.
+The tree starts at the ``core_clk`` pin on the south edge. It is built of RVT buffers, the flavour of the
+flops (``BUFx4``, ``BUFx8`` and ``BUFx12f``, with a ``BUFx16f`` at the root), for a skew of 25 ps and a slew of
+50 ps. Each clock gate is placed at the root of its group's sub-tree, and the unit gates of the passes above
+their stage gates. The port registers of both streams hang on ordinary leaves, so that their arrival lies near
+the mean arrival of the registers, from which the port budgets count.
 
-The SRAM inputs need 50 ps of hold at all corners. The SRAM clock pins are therefore an early branch of the
-tree, taken off near the root without a gate, routed up the channels, and planned to arrive about 80 ps
-before the mean arrival of the registers at SS. The early edge covers the hold of the write and address paths
-without rows of hold buffers at the macro pins, and it gives the read path the same time in addition. The
-read path then has the SRAM's 218 ps clock-to-output, 240 ps with its derate, and about 560 ps for the wires
-and the read register's setup, of which 80 ps come from the early edge.
+The SRAM inputs need 50 ps of hold at all corners, so the SRAM clocks arrive about 100 ps before the mean
+arrival of the registers. The SRAM clock pins are taken off the clock net while the tree is built, since the
+tree builder would give them a branch of their own that it balances poorly. After the tree is built, the SRAMs
+of each pin channel share one ``BUFx12f`` placed at the middle of their clock pins. The first four channels
+have four SRAMs each, and the fifth has the lone SRAM of the ninth column. Each of these buffers is first fed
+from the branch of the register tree nearest to it, leaving out the branches behind clock gates. It then moves
+up the tree one level at a time while its SRAMs arrive later than the aim, and stays on the branch whose arrival
+comes nearest to 100 ps before the registers.
+
+The early edge covers the hold of the write and address paths without rows of hold buffers at the macro pins,
+and it gives the read path the same time in addition. The read path then has the SRAM's 218 ps
+clock-to-output, 240 ps with its derate, and about 580 ps for the wires and the read register's setup, of
+which 100 ps come from the early edge.
+
+After the tree the scan chains are reordered by clock leaf (see Scan and reset). The constraints are then read
+again with the clock propagated, so that the port budgets count from the mean arrival of the registers in the
+built tree, and setup and hold are repaired with no margin.
 
 Throughput and latency
 ----------------------
@@ -636,48 +714,38 @@ every pixel.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 24 24 16
+   :widths: 34 30 36
 
    * - Target
      - Limit
      - Measured by
-     - Measured
    * - setup at SS with OCV
      - slack >= 0 in func
-     - sign-off timing
-     - not yet run
+     - sign-off timing on extracted parasitics
    * - hold at SS and FF
      - slack >= 0
-     - sign-off timing
-     - not yet run
+     - sign-off timing on extracted parasitics
    * - throughput
      - ``pixels_per_kcycle`` >= 1000
      - workload run
-     - 1000 on the RTL
    * - latency beyond RADIUS row times
      - ``latency_extra_cycles`` <= 56
      - workload and gaps runs
-     - 45 on the RTL
    * - idle power
      - <= 15% of full load
      - power ratios on the routed netlist
-     - not yet run
    * - partial-load power
      - <= 50% of full load
      - power ratios on the routed netlist
-     - not yet run
    * - flops behind clock gates
      - >= 90%
-     - synthesized netlist
-     - not yet run
+     - routed netlist
    * - SLVT cells
      - <= 35%
      - routed netlist
-     - not yet run
    * - static IR drop
      - <= 3% on each net
-     - sign-off IR analysis
-     - not yet run
+     - sign-off IR analysis at the feed points under Layers and power grid
 
-Throughput and latency were measured by the bench on the RTL. The other figures will be filled from the
-first routed run and kept up to date with the run records.
+The measured figures, the runs that gave them and the targets still open are kept in the Status table of the
+top-level Luverne-DOF document.
