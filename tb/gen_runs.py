@@ -350,6 +350,39 @@ def reset():
     return stimulus
 
 
+# Row pairs one row apart, each as the base-4 digit of the centre's reciprocal r that it exercises, the
+# centre's CoC and the tap's CoC. With this ramp the pairs give every nonzero value of the four lowest digits.
+ROUNDING_RAMP = 12
+ROUNDING_PAIRS = [
+    (0, -3, -4), (0, 2, -1), (0, 0, -1),
+    (1, 0, -1), (1, 2, -3), (1, -3, -4),
+    (2, -2, -3), (2, 1, -1), (2, -3, -4),
+    (3, 1, -1), (3, 2, -3), (3, 0, -1),
+]
+
+
+def tight_rounding(position, center, tap):
+    # Red values of the pair for which S x r lies above a rounding half of the centre's vertical result by
+    # less than 2^(8 + 2 * position), with bit 6 of the digit's multiple of S / 4 set. A partial product of
+    # that digit which loses a bit then moves the result by one, where random values almost never show it.
+    tap_weight = dof_model.weight(1, tap, center, ROUNDING_RAMP)
+    r = dof_model.reciprocal(dof_model.CENTER_WEIGHT + tap_weight)
+    digit = r >> 2 * position & 3
+    margin = 1 << (8 + 2 * position)
+    if tap_weight == 0 or digit == 0:
+        raise SystemExit(f"rounding pair {center}, {tap}: tap weight {tap_weight}, digit {position} of r is {digit}")
+    for value in range(1024):
+        low = value * dof_model.ONE + dof_model.HALF
+        for total in range(-(-low // r), (low + margin - 1) // r + 1):
+            if not (total // 4 * digit) >> 6 & 1:
+                continue
+            for tap_red in range(1024):
+                rest = total - tap_weight * tap_red
+                if 0 <= rest <= 1023 * dof_model.CENTER_WEIGHT and rest % dof_model.CENTER_WEIGHT == 0:
+                    return rest // dof_model.CENTER_WEIGHT, tap_red
+    raise SystemExit(f"rounding pair {center}, {tap}: no red values within 2^{8 + 2 * position} of a half")
+
+
 def edges():
     stimulus = Stimulus(9)
     frames = [
@@ -366,6 +399,17 @@ def edges():
     for width, radius, count in frames:
         stimulus.config(focus=512, gain=64, radius=radius, ramp=3, width=width)
         stimulus.frame([stimulus.random_row(width, BLURRED) for _ in range(count)])
+
+    # One column, so that the vertical taps are the input values. A row of CoC 0 keeps each pair apart from
+    # the next, since a CoC of at most 4 reaches one row.
+    stimulus.config(focus=512, gain=64, ramp=ROUNDING_RAMP, width=1)
+    rows = []
+    for position, center, tap in ROUNDING_PAIRS:
+        red, tap_red = tight_rounding(position, center, tap)
+        rows.append([pixel(red, stimulus.value(), stimulus.value(), disparity_for(center, 512))])
+        rows.append([pixel(tap_red, stimulus.value(), stimulus.value(), disparity_for(tap, 512))])
+        rows.append([pixel(stimulus.value(), stimulus.value(), stimulus.value(), 512)])
+    stimulus.frame(rows)
     return stimulus
 
 
