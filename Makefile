@@ -64,3 +64,26 @@ signoff-run: layout
 
 signoff: signoff-run
 	$(MAKE) checks
+
+# clock tree of the routed layout at SS
+CLOCK_DIR = $(CHECK_DIR)/clock
+CLOCK_REPORT = $(CHECK_DIR)/clock.txt
+CLOCK_DEF = $(PNR_DIR)/final/$(PNR_TOP).def
+CLOCK_SPEF = $(PNR_DIR)/final/$(PNR_TOP).spef
+CLOCK_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)
+CLOCK_LIBS = $(KIT_LIBS_SS) $(KIT_SRAM_LIB)
+
+.PHONY: check-clock
+
+check-clock: $(CLOCK_LEFS) $(CLOCK_LIBS)
+	@rm -rf $(CLOCK_DIR) $(CLOCK_REPORT)
+	@mkdir -p $(CLOCK_DIR)
+	@cp $(CLOCK_DEF) $(CLOCK_SPEF) $(CLOCK_DIR)/ 2>/dev/null || true
+	@echo "clock-report: from $(CLOCK_DEF) and $(CLOCK_SPEF)"
+	@CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_LIBS="$(CLOCK_LIBS)" CLOCK_DEF=$(CLOCK_DIR)/$(notdir $(CLOCK_DEF)) \
+	    CLOCK_SPEF=$(CLOCK_DIR)/$(notdir $(CLOCK_SPEF)) CLOCK_SDC=$(PNR_SDC) CLOCK_NAME=core_clk \
+	    CLOCK_OUTPUT=$(CLOCK_REPORT) CLOCK_PORTS=$(CLOCK_DIR)/port_registers.txt \
+	    timeout $(CHECK_TIMEOUT) openroad -no_splash -threads $(CHECK_THREADS) -exit checks/clock_report.tcl \
+	    >$(CLOCK_DIR)/openroad.log 2>&1; status=$$?; \
+	if [ -f $(CLOCK_REPORT) ]; then cat $(CLOCK_REPORT); exit $$status; fi; \
+	tail -n 3 $(CLOCK_DIR)/openroad.log; exit 1

@@ -547,34 +547,22 @@ stack with pads of minimum width on M3 to M8, so that a stack closes no more tha
 M7. The M9 straps are the block's supply pins.
 
 Each SRAM has a grid of its own that joins the macro's M4 supply pins to the M9 straps. M5 straps, 0.12 um wide
-at a pitch of 2.4 um, cross the M4 pins, and M8 straps, 1.6 um wide at a pitch of 10.8 um, lead up to M9. The
-via stacks from M5 to M8 have M6 and M7 pads of minimum width, because a pad as tall as the M8 strap breaks the
-M6 width rule M6.W.2, which limits an M6 shape to 640 nm across its direction. M8 runs over the SRAMs only,
+at a pitch of 2.4 um, cross the M4 pins, and M8 straps, 1.6 um wide at a pitch of 10.8 um, lead up to M9. Each
+crossing of an M5 and an M8 strap has a single-cut via stack with pads of minimum width, like the core's,
+because a pad as tall as the M8 strap breaks the M6 width rule M6.W.2, which limits an M6 shape to 640 nm
+across its direction, and the end cuts of a V7 column as tall as the strap lack the M7 enclosure of rule
+V7.M7.EN.1. M8 runs over the SRAMs only,
 since over the rows it would lie along the rails and cut their stacks.
 
 Static IR drop is analysed at 0.7 V with the power of the workload run. The block has no pads and is fed by
-the SoC's grid at discrete points, so the sign-off configuration feeds each net at 15 points, one at each
-position of a 50 um lattice centred on the die, moved along x to the nearest M9 strap of the net. The lattice
-lies at x 32.84 um to 232.84 um and y 16.42 um to 116.42 um, and the points are as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 52 32
-
-   * - Net
-     - x on the M9 strap (um)
-     - y (um)
-   * - VDD
-     - 36.36, 79.56, 129.96, 180.36, 230.76
-     - 16.42, 66.42, 116.42
-   * - VSS
-     - 32.76, 83.16, 133.56, 183.96, 234.36
-     - 16.42, 66.42, 116.42
-
-Feeding each strap along its whole length would make the straps ideal and hide the drop in the block's mesh and
-via stacks. Fed that way, the whole sign-off run ``full2`` on layout L2 gave 1.50% on VDD and 1.55% on VSS. The
-figure at the feed points is given in the Status table of the top-level Luverne-DOF document. The limit under
-Targets is the block's share, and the SoC's drop to these points comes on top.
+the SoC's grid, whose lines cross the block's M9 straps every 50 um. The sign-off configuration therefore feeds
+every M9 strap of each net at three points, on the lines y = 16.42, 66.42 and 116.42 um of a 50 um lattice
+centred on the die: 36 straps and 108 points for VDD, 37 straps and 111 points for VSS. Feeding each strap
+along its whole length would make the straps ideal and hide the drop in the block's mesh and via stacks, and
+feeding only one strap of each net at each lattice position would leave the other straps to be fed through the
+M1 and M2 rails, which the SoC's grid does not do (that reading gave 21.7% on layout L3). The limit under
+Targets is the block's share, and the SoC's drop to these points comes on top. The measured figure is given in
+the Status table of the top-level Luverne-DOF document.
 
 The SRAM's Liberty charges 1.345 pJ on each clock edge, rising and falling, which is about 3.6 mW at 1.35 GHz,
 plus 0.13 mW of leakage. That is above the 1.5 mW given for analysis. The analysis uses the Liberty figure

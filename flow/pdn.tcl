@@ -21,9 +21,10 @@ define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE -ha
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.4 -offset 1.2
 add_pdn_stripe -grid sram -layer M8 -width 1.6 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid sram -layers {M4 M5}
-# The stack's M6 pads take the minimum width, since a pad as tall as the M8 strap breaks the 640 nm limit
-# across M6's direction (rule M6.W.2). M7 keeps full pads, which the V7 enclosure rule V7.M7.EN.1 needs.
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08 -min_width_layers {M6}
+# Each crossing of an M5 and an M8 strap gets a single-cut stack with minimum-width pads, like the core's.
+# A pad as tall as the M8 strap breaks the 640 nm limit across M6's direction (rule M6.W.2), and the end
+# cuts of a V7 column as tall as the strap lack M7 enclosure (rule V7.M7.EN.1).
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08 -max_rows 1 -max_columns 1 -min_width_layers {M6 M7}
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
