@@ -15,8 +15,9 @@ read_sdc $::env(PNR_SDC)
 report_wns -digits 1 > $reports.before.rpt
 report_tns -digits 1 >> $reports.before.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
+# scan_en is held by case analysis, so its tree is repaired only when the repair is told to take such ports.
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] \
+    -extract_args [list -ext_model_file $rules] -design_args [list -slew_margin $slew_margin -case_ports] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 filler_placement $fill_cells
 global_connect

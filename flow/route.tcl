@@ -14,7 +14,8 @@ read_sdc $::env(PNR_SDC)
 
 # repair on global routes
 global_route -start_incremental
-repair_design
+# scan_en is held by case analysis, so its tree is repaired only when the repair is told to take such ports.
+repair_design -slew_margin $slew_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
