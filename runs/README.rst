@@ -1,0 +1,114 @@
+Runs
+====
+
+Each row is one run that decided something. Synthesis runs give the synthesis estimate; layout runs give the
+flow's own timing at the stage reached (setup at SS, hold at FF), and sign-off runs give sign-off's figures on
+extracted parasitics. Overflow counts the global router's overfull edges; DRC counts the router's markers after
+detailed routing. Area is the standard-cell and macro area reported by the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 10 10 10 10 8 10
+
+   * - Run
+     - What
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - S1
+     - synthesis at TAPS 13, 15 and 17 for the size rule (``synth_first.rst``)
+     - synthesis
+     - +10.6 (TAPS 15)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18,678 (TAPS 15)
+   * - S2
+     - synthesis at TAPS 17 with the 5% derate in the estimate
+     - synthesis
+     - +24.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,706
+   * - L1
+     - first layout at TAPS 17 (``layout_scan_close.rst``)
+     - GDS
+     - +6.5
+     - 0
+     - +5.4
+     - 18
+     - 0
+     - 22,627
+   * - L2
+     - scan chain ends no longer take functional loads (``layout_scan_close.rst``); placement WNS -3.7, TNS -5.4
+     - GDS
+     - +7.2
+     - 0
+     - +12.3
+     - 21
+     - 0
+     - 22,721
+   * - full2
+     - whole sign-off on L2 (``signoff_first.rst``): DRC M6.W.2 17 and V0.M1.AUX.3 3 markers
+     - sign-off
+     - +12.3
+     - 0
+     - +11.7
+     - n/a
+     - 20 deck markers
+     - 22,721
+   * - L3
+     - signals from M2, minimum-width M6 and M7 pads in the SRAM stacks (``layout_drc.rst``); sign-off ``fix3``:
+       V7.M7.EN.1 1 marker, IR 21.7% with one strap of each net fed at each lattice point
+     - GDS
+     - +8.3
+     - 0
+     - +13.1
+     - not kept
+     - 1 deck marker
+     - not kept
+   * - L4
+     - at most four cut rows in the SRAM stacks instead of minimum-width pads, rejected (``layout_drc.rst``)
+     - GDS
+     - -99.3
+     - -3,512.9
+     - +11.3
+     - not kept
+     - 0 router
+     - not kept
+   * - L5
+     - minimum-width M6 pads only; sign-off ``fix5``: IR 1.67% and 1.70% with every strap fed on the lattice
+       lines, V7.M7.EN.1 1 marker
+     - GDS
+     - +8.3
+     - 0
+     - +13.1
+     - not kept
+     - 1 deck marker
+     - not kept
+   * - L6
+     - single-cut SRAM stacks with minimum-width pads (``layout_drc.rst``); placement WNS -3.3, TNS -3.3
+     - GDS
+     - +3.9
+     - 0
+     - +10.5
+     - 21
+     - 0 router
+     - 22,748
+   * - full3
+     - whole sign-off on L6 with ``--record`` (``signoff_first.rst``): fails port skew by 0.5 ps and slew on
+       two scan-enable pins
+     - sign-off
+     - +10.6
+     - 0
+     - +10.1
+     - n/a
+     - 0 deck markers
+     - 22,748
