@@ -145,6 +145,7 @@ sharp). Other checks are named by what they measure.
        SRAM grid were as tall as the M8 strap and broke M6.W.2, and router wires on M1 widened the cells' M1
        pins over their V0 cuts and broke V0.M1.AUX.3.
      - serious
-     - The stacks from M5 to M8 take M6 and M7 pads of minimum width, and signals route from M2, so M1 stays
-       inside the cells.
+     - The stacks from M5 to M8 over the SRAMs take one cut with pads of minimum width, like the core's, which
+       also cures the missing M7 enclosure of V7 (V7.M7.EN.1) that minimum-width pads over a full V7 column
+       showed in layout L3, and signals route from M2, so M1 stays inside the cells.
      - the sign-off drc check
