@@ -12,7 +12,10 @@ Stream from the spine
 The spine sends each stripe as its own frame. A stripe starts with a configuration packet when the settings
 change, then its first row with the start-of-frame bit, then each row as exactly W beats with ``tlast`` on the
 W-th, and it ends with an end-of-frame packet. W includes the 7 overlap columns on each side. The block blurs
-across the overlap, and the compositor discards those columns of the output.
+across the overlap, and the compositor discards those columns of the output. With TAPS 17 the horizontal
+reach is 8 columns, one more than the overlap, so the outermost kept column of a stripe lacks its tap at
+distance 8, which matters only where that tap's CoC is 29 quarter pixels or more. An overlap of 8 columns
+removes this.
 
 Settings take effect at the next start of frame, so a configuration packet must come before the first row of
 the stripe it is meant for. After a reset the settings are back at their reset values and must be sent again.
