@@ -9,7 +9,7 @@ KIT_GDS := $(foreach vt,R L SL,$(KIT_SOURCE)/gds/asap7sc7p5t_28_$(vt)_220121a.gd
 
 .PHONY: layout gds picture check-floorplan
 
-layout: gds check-floorplan picture
+layout: gds check-floorplan picture views
 
 # GDS merge
 gds: $(PNR_DIR)/final/$(PNR_TOP).gds
@@ -63,7 +63,7 @@ signoff-run: layout
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/luverne_dof
 
 signoff: signoff-run
-	$(MAKE) checks
+	$(MAKE) -k checks check-clock check-views
 
 # clock tree of the routed layout at SS
 CLOCK_DIR = $(CHECK_DIR)/clock
@@ -87,3 +87,8 @@ check-clock: $(CLOCK_LEFS) $(CLOCK_LIBS)
 	    >$(CLOCK_DIR)/openroad.log 2>&1; status=$$?; \
 	if [ -f $(CLOCK_REPORT) ]; then cat $(CLOCK_REPORT); exit $$status; fi; \
 	tail -n 3 $(CLOCK_DIR)/openroad.log; exit 1
+
+# hand-off views read back: pins, corner order and the abstract's size
+.PHONY: check-views
+check-views: views
+	checks/views/run.sh $(PNR_DIR)/views build/checks/views
