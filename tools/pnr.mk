@@ -61,3 +61,35 @@ $(addprefix redo-,$(PNR_STAGES)): redo-%:
 # outline numbers from the synthesized netlist
 outline: $(PNR_DIR)/setup.odb
 	@$(PNR_ENV) PNR_STAGE=outline PNR_INPUT=$< $(PNR_RUN) flow/outline.tcl 2>&1 | grep -A20 "^# outline"
+
+# hand-off views of the routed block
+VIEWS_DIR ?= $(PNR_DIR)/views
+VIEWS_SDC ?= constraints/luverne_dof_views.sdc
+VIEWS_CORNERS := ss tt ff
+views_libs_ss = $(KIT_LIBS_SS) $(KIT_SRAM_LIB)
+views_libs_tt = $(KIT_LIBS_TT) $(KIT_SRAM_LIB)
+views_libs_ff = $(KIT_LIBS_FF) $(KIT_SRAM_LIB)
+views_lef := $(VIEWS_DIR)/$(PNR_TOP).lef
+views_inputs = flow/views.tcl $(VIEWS_SDC) $(PNR_SDC) $(PNR_DIR)/final.odb $(KIT_FILES)
+
+.PHONY: views
+
+views: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(PNR_TOP)_$(corner).lib) $(views_lef)
+
+# One session a corner; the SS one also writes the abstract.
+define views_session
+@mkdir -p $(VIEWS_DIR) $(PNR_DIR)/logs
+@echo "layout views at $(1)"
+@PNR_DIR=$(PNR_DIR) PNR_TOP=$(PNR_TOP) VIEWS_SDC=$(VIEWS_SDC) VIEWS_CORNER=$(1) VIEWS_LIBS="$(views_libs_$(1))" \
+    VIEWS_LIB=$(VIEWS_DIR)/$(PNR_TOP)_$(1).lib $(2) \
+    $(PNR_RUN) -log $(PNR_DIR)/logs/views_$(1).log flow/views.tcl >/dev/null 2>&1 \
+    || { tail -n 40 $(PNR_DIR)/logs/views_$(1).log; exit 1; }
+@test -f $(VIEWS_DIR)/$(PNR_TOP)_$(1).lib
+endef
+
+$(VIEWS_DIR)/$(PNR_TOP)_ss.lib $(views_lef) &: $(views_inputs)
+	$(call views_session,ss,VIEWS_LEF=$(views_lef))
+	@test -f $(views_lef)
+
+$(VIEWS_DIR)/$(PNR_TOP)_%.lib: $(views_inputs)
+	$(call views_session,$*)
