@@ -23,7 +23,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [get_ports *]
 
-# Port budgets count from the mean clock arrival at the registers, which the helper finds once the tree is built.
+# Port budgets count from the mean clock arrival at the registers, which at_mean_arrival finds once the tree is built.
 source /opt/signoff/sdc.tcl
 set core_clk_mean [at_mean_arrival core_clk]
 
