@@ -15,10 +15,13 @@ read_sdc $::env(PNR_SDC)
 report_wns -digits 1 > $reports.before.rpt
 report_tns -digits 1 >> $reports.before.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
-# scan_en is held by case analysis, so its tree is repaired only when the repair is told to take such ports.
+# scan_en is set free for the repair, as in the placement stage, so that the slews of its tree are seen;
+# its paths are then also timed at the functional clock, which they meet with room.
+unset_case_analysis [get_ports scan_en]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -design_args [list -slew_margin $slew_margin -case_ports] \
+    -extract_args [list -ext_model_file $rules] -design_args [list -slew_margin $slew_margin] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+set_case_analysis 0 [get_ports scan_en]
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -15,9 +15,12 @@ global_placement -timing_driven -density $place_density
 scan_stitch $scan_chains $results/reports/place.scan.rpt
 
 # repair and legalize
-# scan_en is held by case analysis in the functional constraints, so its tree needs -case_ports.
+# The functional constraints hold scan_en at 0, and a constant carries no slew, so the repair would see
+# none on the scan-enable tree. It is set free while the repair runs, as the shift mode has it.
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 improve_placement
 check_placement

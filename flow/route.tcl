@@ -14,8 +14,10 @@ read_sdc $::env(PNR_SDC)
 
 # repair on global routes
 global_route -start_incremental
-# scan_en is held by case analysis, so its tree is repaired only when the repair is told to take such ports.
-repair_design -slew_margin $slew_margin -case_ports
+# scan_en is set free for the slew repair, as in the placement stage.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
