@@ -151,6 +151,191 @@ puts [format "sram clocks: registers at %.0f ps on average, aim %.0f ps" $regist
 # scan chains by clock leaf
 scan_reorder $scan_chains $results/reports/cts.scan.rpt
 
+# Port registers
+# The port budgets count from the mean arrival of all registers, and sign-off holds every register on a port
+# path within 5% of the period of it. The tree builder balances gated branches coarsely and places some
+# leaves late, so a late port register moves up the tree a level at a time, while that brings it nearer the
+# mean and harms no other port register. Behind a clock gate the gate moves, with all its registers;
+# elsewhere the tree buffer that drives the register moves. This follows the scan reorder, since the last
+# register of a chain drives a port.
+proc tree_register_pins {} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set master [get_property [get_property $pin instance] ref_name]
+        if {$master ne $::macro_master && ![string match ICG* $master]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+proc port_register_pins {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ne "core_clk"} {
+            lappend inputs $port
+        }
+    }
+    set found {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+        set cell [get_property $pin instance]
+        if {$cell eq ""} {
+            continue
+        }
+        set master [get_property $cell ref_name]
+        if {$master eq $::macro_master || [string match ICG* $master]} {
+            continue
+        }
+        set clock [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$clock ne ""} {
+            dict set found [get_full_name $clock] $clock
+        }
+    }
+    dict values $found
+}
+
+# The cells above a register's clock pin, from the nearest up: tree buffers, up to and with the first clock
+# gate.
+proc clock_chain {pin} {
+    set chain {}
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $chain
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [lappend chain $inst]
+        }
+        if {$master ni $::tree_cells} {
+            return $chain
+        }
+        lappend chain $inst
+        set iterm [$inst findITerm A]
+    }
+}
+
+# What moves for a late register: the clock gate above it, else the tree buffer that drives it, with every
+# register below; NULL where neither is there.
+proc handle_of {pin} {
+    set chain [clock_chain $pin]
+    foreach inst $chain {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+    }
+    if {[llength $chain]} {
+        return [lindex $chain 0]
+    }
+    return NULL
+}
+
+proc clock_input {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [$inst findITerm CLK]
+    }
+    $inst findITerm A
+}
+
+proc deviations {pins} {
+    set mean [mean_arrival $::register_pins]
+    lmap pin $pins {expr {[get_property $pin arrival_max_rise] - $mean}}
+}
+
+# How far the port registers lie outside the target, early or late: the largest and the sum, in ps
+proc excess {} {
+    set worst 0.0
+    set total 0.0
+    foreach deviation [deviations $::port_pins] {
+        set over [expr {max(0.0, abs($deviation) - $::port_register_target)}]
+        set worst [expr {max($worst, $over)}]
+        set total [expr {$total + $over}]
+    }
+    list $worst $total
+}
+
+# whether excess a is smaller than excess b: the largest first, then the sum
+proc less {a b} {
+    lassign $a worst_a total_a
+    lassign $b worst_b total_b
+    expr {$worst_a < $worst_b - 0.1 || ($worst_a <= $worst_b + 0.1 && $total_a < $total_b - 0.1)}
+}
+
+# Moves the clock input iterm up the tree while the group's latest register lies over the target and each
+# step lessens the port registers' excess; returns the levels moved.
+proc pull_up {iterm group} {
+    set levels 0
+    set before [excess]
+    while {[tcl::mathfunc::max {*}[deviations $group]] > $::port_register_target} {
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::tree_cells} {
+            break
+        }
+        $iterm disconnect
+        $iterm connect [[[$driver getInst] findITerm A] getNet]
+        estimate_parasitics -placement
+        set after [excess]
+        puts [format "port registers: %s to %s, excess %.1f (sum %.1f) to %.1f (sum %.1f) ps" \
+            [[$iterm getInst] getName] [[$iterm getNet] getName] {*}$before {*}$after]
+        if {![less $after $before]} {
+            $iterm disconnect
+            $iterm connect $net
+            estimate_parasitics -placement
+            break
+        }
+        set before $after
+        incr levels
+    }
+    return $levels
+}
+
+estimate_parasitics -placement
+set register_pins [tree_register_pins]
+set port_pins [port_register_pins]
+for {set round 1} {$round <= 4} {incr round} {
+    set moved 0
+    set handles {}
+    foreach pin $port_pins deviation [deviations $port_pins] {
+        if {$deviation > $port_register_target} {
+            set handle [handle_of $pin]
+            if {$handle ne "NULL"} {
+                dict set handles [$handle getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $handles] {
+        set handle [$block findInst $name]
+        set group {}
+        foreach pin $port_pins {
+            if {$handle in [clock_chain $pin]} {
+                lappend group $pin
+            }
+        }
+        set levels [pull_up [clock_input $handle] $group]
+        set spread [deviations $group]
+        puts [format "port registers: round %d, %s above %d of them, %d levels up, now %+.0f to %+.0f ps" \
+            $round $name [llength $group] $levels [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+        incr moved $levels
+    }
+    if {!$moved} {
+        break
+    }
+}
+set spread [deviations $port_pins]
+puts [format "port registers: %d, from %+.0f to %+.0f ps of the mean" [llength $port_pins] \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
 # timing repair behind the tree
 estimate_parasitics -placement
 set ::clock_tree_built 1

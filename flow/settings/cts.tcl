@@ -14,3 +14,8 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_R
 # repair
 set setup_margin 0
 set hold_margin 0
+
+# Port registers that arrive later than this after the mean, in ps, move their clock gate or leaf buffer
+# up the tree. Sign-off allows 5% of the period, 37 ps; the rest covers the estimate's error before
+# routing, which reached 15 ps on a leaf with a long wire (layout L7).
+set port_register_target 12
