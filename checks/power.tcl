@@ -30,5 +30,9 @@ foreach {run saif} $::env(POWER_RUNS) {
     sta::redirect_file_begin $output/$run.power.json
     report_power -format json -digits 6
     sta::redirect_file_end
+    # each instance, for the breakdown by unit
+    sta::redirect_file_begin $output/$run.instances.txt
+    report_power -instances [get_cells *] -digits 8
+    sta::redirect_file_end
     puts "power: $run done"
 }
