@@ -4,7 +4,7 @@ CHECK_TIMEOUT := 900
 CHECK_PERIOD_NS := 0.7407
 CHECK_TESTS := check-model check-vectors check-reset-x check-scan check-gated-flops check-slvt-cells check-power
 CHECK_FAULTS := fault-model fault-vectors fault-reset-x fault-scan-open fault-scan-shift fault-gated-flops \
-    fault-slvt-cells fault-power
+    fault-slvt-cells fault-power fault-power-units
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 export PYTHONDONTWRITEBYTECODE := 1
 
@@ -114,7 +114,12 @@ check-power: $(SIM_MODELS)/primitives.v $(CHECK_LIBS) $(POWER_LEFS)
 	@cp $(CHECK_NETLIST) $(POWER_DIR)/netlist.v 2>/dev/null || true
 	@$(if $(CHECK_SPEF),cp $(CHECK_SPEF) $(POWER_DIR)/netlist.spef 2>/dev/null || true)
 	@echo "power-ratios: from $(CHECK_NETLIST)$(if $(CHECK_SPEF), and $(CHECK_SPEF))"
-	@$(call power_check,$(POWER_DIR),$(CHECK_SPEF))
+	@$(call power_check,$(POWER_DIR),$(CHECK_SPEF)); status=$$?; \
+	$(call power_units,$(POWER_DIR)) --output $(CHECK_DIR)/power_units.txt || status=1; exit $$status
+
+# the breakdown by unit, from the per-instance reports of the power check's analysis in folder $(1)
+power_units = python3 checks/power_units.py --netlist $(1)/netlist.v $(check_cells) --clock core_clk \
+    --reference workload $(foreach run,workload idle partial,--run $(run)=$(1)/$(run).instances.txt)
 
 # Each fault case gives a check a bad input under build/checks/faults and passes only when the check fails
 # on it with the expected reason.
@@ -199,3 +204,14 @@ fault-power: $(SIM_MODELS)/primitives.v $(CHECK_LIBS) $(POWER_LEFS)
 	@head -n -100 $(CHECK_NETLIST) >$(FAULT_DIR)/$@/netlist.v
 	@$(call power_check,$(FAULT_DIR)/$@) | tee $(FAULT_DIR)/$@.log
 	@$(call expect_failure,power-ratios,ends early)
+
+# an instance report names a cell that the netlist lacks
+fault-power-units:
+	@rm -rf $(FAULT_DIR)/$@
+	@mkdir -p $(FAULT_DIR)/$@
+	@test -f $(POWER_DIR)/workload.instances.txt || { echo "$@: run check-power first"; exit 1; }
+	@cp $(POWER_DIR)/netlist.v $(FAULT_DIR)/$@/
+	@for run in workload idle partial; do cp $(POWER_DIR)/$$run.instances.txt $(FAULT_DIR)/$@/; done
+	@echo " 1.0e-03 0.0e+00 0.0e+00 1.0e-03 no_such_cell" >>$(FAULT_DIR)/$@/idle.instances.txt
+	@$(call power_units,$(FAULT_DIR)/$@) --output $(FAULT_DIR)/$@/units.txt | tee $(FAULT_DIR)/$@.log
+	@$(call expect_failure,power-units,not in the netlist)
