@@ -4,7 +4,7 @@ Luverne-DOF design review
 The architecture was reviewed against the requirements before design work, by working concrete cases through it
 and recomputing its budgets. Each fault below was shown with a failing case, and the architecture or the layout
 flow carries its fix. Rows R1 to R11 come from the review of the plan, and rows C1 to C5 from the review of the
-changes that followed. Their failing cases were worked at TAPS 15, the value planned then. Rows P1 and P2 come
+changes that followed. Their failing cases were worked at TAPS 15, the value planned then. Rows P1 to P4 come
 from the first layouts at TAPS 17 and their sign-off runs. A serious fault gives wrong pixels, wrong timing at
 the ports or a missed target. A minor one gives an unknown value, a misleading figure or a weak rule without
 harm to the pixels.
@@ -149,3 +149,20 @@ sharp). Other checks are named by what they measure.
        also cures the missing M7 enclosure of V7 (V7.M7.EN.1) that minimum-width pads over a full V7 column
        showed in layout L3, and signals route from M2, so M1 stays inside the cells.
      - the sign-off drc check
+   * - P3
+     - In the whole sign-off run ``full3`` on layout L6, nine port registers of the input slice, behind its
+       clock gate, arrived 37.5 ps after the mean clock arrival, against the 37.0 ps that the port budgets
+       allow. The tree builder balances gated branches coarsely, and the tree of the next layout left the
+       output slice's registers up to 48 ps late.
+     - serious
+     - After the scan reorder, the clock gate or leaf buffer above each port register more than 12 ps late
+       moves up the tree while that lessens the port registers' largest excess, or keeps it and lessens their
+       sum.
+     - the sign-off clocks check (run ``full5`` on layout L7: 14.2 ps) and ``make check-clock``
+   * - P4
+     - In run ``full3`` two scan-enable pins had a slew of 327 and 322 ps, against Liberty's 320 ps. The
+       functional constraints hold ``scan_en`` at 0, the flow's timer gave the constant net no slew, and so
+       its repairs never saw the weak scan-enable tree.
+     - serious
+     - Each repair in the flow lifts the case analysis on ``scan_en`` while it runs.
+     - the sign-off electrical check (run ``full5``: worst SE pin 263 ps)

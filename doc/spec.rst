@@ -371,6 +371,11 @@ buffers. The leaves, and the flops within each leaf, keep the order up and down 
 takes over its scan output only through buffers that serve the port alone, so no functional load is moved onto
 a chain.
 
+``scan_en`` gets a buffer at its port and a buffer tree from the placement repair. The functional constraints
+hold it at 0, and a timer gives a constant net no slew, so every repair in the flow lifts that case analysis
+while it runs and sets it again after: with it held, the flow read 112 ps at an SE pin where sign-off read
+327 ps, over Liberty's 320 ps (layout L6).
+
 ``core_rst_n`` is registered at the port and passes through two more register levels of ``dof_reset``, whose
 leaves drive the synchronous reset of the control registers only. All leaves are at the same depth, so all
 control registers are reset on the same edges. The datapath registers have no reset, and valid bits mask them.
@@ -634,8 +639,8 @@ Clock tree
 The tree starts at the ``core_clk`` pin on the south edge. It is built of RVT buffers, the flavour of the
 flops (``BUFx4``, ``BUFx8`` and ``BUFx12f``, with a ``BUFx16f`` at the root), for a skew of 25 ps and a slew of
 50 ps. Each clock gate is placed at the root of its group's sub-tree, and the unit gates of the passes above
-their stage gates. The port registers of both streams hang on ordinary leaves, so that their arrival lies near
-the mean arrival of the registers, from which the port budgets count.
+their stage gates. The port registers of both streams are brought near the mean arrival of the registers,
+from which the port budgets count, as described below.
 
 The SRAM inputs need 50 ps of hold at all corners, so the SRAM clocks arrive about 100 ps before the mean
 arrival of the registers. The SRAM clock pins are taken off the clock net while the tree is built, since the
@@ -651,9 +656,17 @@ and it gives the read path the same time in addition. The read path then has the
 clock-to-output, 240 ps with its derate, and about 580 ps for the wires and the read register's setup, of
 which 100 ps come from the early edge.
 
-After the tree the scan chains are reordered by clock leaf (see Scan and reset). The constraints are then read
-again with the clock propagated, so that the port budgets count from the mean arrival of the registers in the
-built tree, and setup and hold are repaired with no margin.
+After the tree the scan chains are reordered by clock leaf (see Scan and reset). Sign-off holds every port
+register within 5% of the period, 37.0 ps, of the mean arrival of all registers, and the last register of a
+chain drives a ``scan_out`` port, so the port registers are taken once the chains are final. The tree builder
+balances gated branches coarsely and leaves some leaves late: in layout L7 the output slice's registers came
+46 to 48 ps after the mean at the south-east corner, ten levels below the root. Each port register more than
+12 ps late therefore has the clock gate above it, or else the leaf buffer that drives it, moved up the tree a
+level at a time, as long as each step lessens the largest excess of any port register over 12 ps, or keeps it
+and lessens their sum. The 12 ps leave room for what routing adds: a leaf with a long wire gained 13 ps between
+the tree's estimate and the extracted layout. The constraints are then read again with the clock propagated,
+so that the port budgets count from the mean arrival of the registers in the built tree, and setup and hold
+are repaired with no margin.
 
 Throughput and latency
 ----------------------

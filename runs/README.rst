@@ -112,3 +112,33 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 22,748
+   * - L7
+     - the repairs lift the case analysis on ``scan_en``; late port registers pulled up the tree after the scan
+       reorder, target 12 ps (``layout_port_skew.rst``); placement WNS -3.3, TNS -5.2
+     - GDS
+     - +4.3
+     - 0
+     - +12.8
+     - 21
+     - 0 router
+     - 22,671
+   * - full4
+     - whole sign-off on L7 (``layout_port_skew.rst``): every check passes but three pending rows with nothing
+       left under them, which were removed
+     - sign-off
+     - +7.6
+     - 0
+     - +12.7
+     - n/a
+     - 0 deck markers
+     - 22,671
+   * - full5
+     - whole sign-off on L7 with ``--record`` (``layout_port_skew.rst``): SIGNOFF PASS, 28 checks; a second
+       deck draw (``--only drc --seed 2``) also passed
+     - sign-off
+     - +7.6
+     - 0
+     - +12.7
+     - n/a
+     - 0 deck markers
+     - 22,671
