@@ -143,3 +143,12 @@ its power. The stage registers, the stage clock trees, the window and the clock 
 partial run. With them as they are, the other parts, now at 50% of their 37.4 mW at full load, would have to
 fall to 36% to meet the target; that calls for a change in the pipeline's structure (the window and the stage
 registers written in place rather than shifted), which has not been made.
+
+An estimate from the same table, for layout L7's partial run; nothing of it has been built or run. Written in
+place, with one entry of 50 bits (CoC, tag and narrow value) stored per beat in a ring of 14 entries and read
+back 14 beats later, the stage fields would clock about a ninth of the bits they clock now. The stage
+registers draw 2.44 mW and the trees under the stage gates 3.23 mW; those trees also clock the wide path,
+whose share stays. Saving about 2 mW of the first and half of the second would bring the partial run to about
+26 mW, 53% of full load. The window's 17 entries would need a 17-way selector on each tap's 38 bits to be
+written in place, some 10,000 cells, which the size limit does not leave. The target therefore needs more
+than these two changes, such as fewer pipeline stages or a narrower path for the pixels of small blur.

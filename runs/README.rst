@@ -142,3 +142,14 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 22,671
+   * - full6
+     - ``make signoff`` from a clean checkout on a newly installed machine (``layout_port_skew.rst``): the same
+       layout and figures as full5, SIGNOFF PASS, 29 checks (the record now among them); deck draws with
+       seeds 3, 4 and 5 also passed
+     - sign-off
+     - +7.6
+     - 0
+     - +12.7
+     - n/a
+     - 0 deck markers
+     - 22,671

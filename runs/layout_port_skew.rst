@@ -81,4 +81,17 @@ figures (written to ``runs/signoff.csv``) and ended::
     SIGNOFF PASS luverne_dof: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The deck ran on 76 of the die's 378 windows. A second draw, ``signoff run --only drc --seed 2``, passed on
-another 76 windows; the rest of the die has not been run through the deck.
+another 76 windows.
+
+Run ``full6`` is ``make signoff`` from a clean checkout on a newly installed machine, with an empty build
+folder. The flow rebuilt the same layout: the final DEF and the sign-off figures equal those of ``full5``
+(setup +7.6 ps, hold +12.7 ps, port skew 14.2 ps, IR drop 1.74% and 1.91%, 103.6 mW). It ended::
+
+    SIGNOFF PASS luverne_dof: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check, not applicable in ``full5`` which wrote the record, now passes against ``runs/signoff.csv``.
+The project's own checks after it gave the same results as on L7 before (the power ratios fail as listed in
+``signoff/pending``). Three more draws of the deck on the same GDS, ``--only drc`` with seeds 3, 4 and 5, each
+passed on 76 windows, with 35,505, 35,970 and 35,208 markers in the rules that stock blocks break too, which
+the deck does not judge. Each draw picks its windows at random, so draws may overlap: five draws of 76 do not
+cover the die's 378 windows, and how many windows they cover together was not counted.
