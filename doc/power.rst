@@ -149,6 +149,7 @@ place, with one entry of 50 bits (CoC, tag and narrow value) stored per beat in 
 back 14 beats later, the stage fields would clock about a ninth of the bits they clock now. The stage
 registers draw 2.44 mW and the trees under the stage gates 3.23 mW; those trees also clock the wide path,
 whose share stays. Saving about 2 mW of the first and half of the second would bring the partial run to about
-26 mW, 53% of full load. The window's 17 entries would need a 17-way selector on each tap's 38 bits to be
-written in place, some 10,000 cells, which the size limit does not leave. The target therefore needs more
-than these two changes, such as fewer pipeline stages or a narrower path for the pixels of small blur.
+26 mW, 53% of full load. Written in place, the window's 17 entries would need a 17-way selector on each
+tap's 38 bits, some 10,000 cells more; since the selection turns on every beat, those selectors switch on
+every beat too and take back part of the 3.4 mW that the entries and their trees draw. That part was not
+estimated, so whether both changes together reach 50% is open.
