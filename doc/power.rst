@@ -141,15 +141,20 @@ every stage of both passes, so the stage registers draw more in the partial run 
 scene's pixels need the whole reciprocal and normalization pipeline, which therefore keeps just over half of
 its power. The stage registers, the stage clock trees, the window and the clock root draw 11.2 mW of the
 partial run. With them as they are, the other parts, now at 50% of their 37.4 mW at full load, would have to
-fall to 36% to meet the target; that calls for a change in the pipeline's structure (the window and the stage
-registers written in place rather than shifted), which has not been made.
+fall to 36% to meet the target; that calls for a change in the pipeline's structure, which has not been
+made (see the bound below).
 
-An estimate from the same table, for layout L7's partial run; nothing of it has been built or run. Written in
-place, with one entry of 50 bits (CoC, tag and narrow value) stored per beat in a ring of 14 entries and read
-back 14 beats later, the stage fields would clock about a ninth of the bits they clock now. The stage
-registers draw 2.44 mW and the trees under the stage gates 3.23 mW; those trees also clock the wide path,
-whose share stays. Saving about 2 mW of the first and half of the second would bring the partial run to about
-26 mW, 53% of full load. Written in place, the window's 17 entries would need a 17-way selector on each
-tap's 38 bits, some 10,000 cells more; since the selection turns on every beat, those selectors switch on
-every beat too and take back part of the 3.4 mW that the entries and their trees draw. That part was not
-estimated, so whether both changes together reach 50% is open.
+A bound from the same table, for layout L7 (run ``full6``'s ``make check-power``); it is arithmetic on the
+measured figures, and no change was built or run for it. Of the 48.2 mW that the table assigns to units at
+full load (28.8 mW in the partial run), the units that draw at least 70% of their full-load
+power in the partial run (the window, the stage registers and the trees under the stage gates, the clock root
+and the unit gates' trees, the line buffer's control, the CoC unit and the slices) draw 15.0 mW at full load
+and 14.2 mW in the partial run: they follow the beats, not the scene. The other units draw 33.2 mW at full
+load and 14.7 mW, 44%, in the partial run. A change that lowers the first group lowers the full load by about
+as much, so the ratio falls slowly: with the second group as it is, the ratio reaches 50% only once the first
+group is down to about 3.9 mW at both loads, a quarter of what it draws now. Writing the stage fields in a
+ring rather than shifting them, estimated at 3.5 mW off the partial run and 2.3 mW off the full load, and
+shifting the window by two entries every other beat, estimated at 1.4 and 1.5 mW, would together leave the
+ratio near 54%. The target therefore needs the scene-dependent units
+to draw a smaller share as well, for instance a short pipeline for the pixels of small blur beside the full
+one, and not only gates on the present structure.
