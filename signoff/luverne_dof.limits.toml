@@ -65,3 +65,8 @@ min = 1000
 [[goal]]
 figure = "bench_latency_extra_cycles"
 max = 56
+
+# outline fixed at RTL freeze: die 265.68 x 132.84 um
+[[goal]]
+figure = "die_area_um2"
+max = 35293
