@@ -4,7 +4,7 @@ CHECK_TIMEOUT := 900
 CHECK_PERIOD_NS := 0.7407
 CHECK_TESTS := check-model check-vectors check-reset-x check-scan check-gated-flops check-slvt-cells check-power
 CHECK_FAULTS := fault-model fault-vectors fault-reset-x fault-scan-open fault-scan-shift fault-gated-flops \
-    fault-slvt-cells fault-power fault-power-units
+    fault-slvt-cells fault-power fault-power-units fault-handoff-arrival fault-handoff-port
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 export PYTHONDONTWRITEBYTECODE := 1
 
@@ -215,3 +215,22 @@ fault-power-units:
 	@echo " 1.0e-03 0.0e+00 0.0e+00 1.0e-03 no_such_cell" >>$(FAULT_DIR)/$@/idle.instances.txt
 	@$(call power_units,$(FAULT_DIR)/$@) --output $(FAULT_DIR)/$@/units.txt | tee $(FAULT_DIR)/$@.log
 	@$(call expect_failure,power-units,not in the netlist)
+
+# The hand-off check reads a linked copy of the hand-off folder with one bad SDC, func at ss, and checks that one alone.
+handoff_fault = rm -rf $(FAULT_DIR)/$@ && mkdir -p $(FAULT_DIR)/$@ && cp -al $(HANDOFF_DIR) $(FAULT_DIR)/$@/handoff \
+    && rm $(FAULT_DIR)/$@/handoff/$(PNR_TOP)_func_ss.sdc \
+    && sed $(1) $(HANDOFF_DIR)/$(PNR_TOP)_func_ss.sdc >$(FAULT_DIR)/$@/handoff/$(PNR_TOP)_func_ss.sdc
+handoff_check = CHECK_THREADS=$(CHECK_THREADS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) CHECK_SDC_MODES=func CHECK_SDC_CORNERS=ss \
+    checks/views/run.sh $(FAULT_DIR)/$@/handoff $(FAULT_DIR)/$@/check | tee $(FAULT_DIR)/$@.log
+
+# the port delays lose the clock arrival and count from the clock's edge
+fault-handoff-arrival: handoff
+	@$(call handoff_fault,'s/\$$core_clk_[a-z]* + //; s/ - \$$core_clk_[a-z]*//')
+	@$(handoff_check)
+	@$(call expect_failure,views check,arrival 0.000 ps in the hand-off SDC)
+
+# m_axis_tlast drops out of the output stream's delays
+fault-handoff-port: handoff
+	@$(call handoff_fault,'/^set stream_out /s/ m_axis_tlast / /')
+	@$(handoff_check)
+	@$(call expect_failure,views check,port m_axis_tlast has no max output delay)
