@@ -34,6 +34,36 @@ $(PNR_DIR)/pictures/%.png: $(PNR_DIR)/%.odb scripts/picture.tcl scripts/png_pale
 check-floorplan: $(PNR_DIR)/place.odb
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/place.def --flow flow $(addprefix --lef ,$(KIT_CELL_LEFS) $(KIT_SRAM_LEF))
 
+# every hand-off view of the routed block in one folder
+# The kit has one set of extraction rules, so the SPEF of each corner is the same extraction under that corner's name.
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(PNR_TOP).gds $(PNR_TOP).def $(PNR_TOP).v $(PNR_TOP).lef $(PNR_TOP).pins \
+    power.rst $(foreach corner,$(VIEWS_CORNERS),$(PNR_TOP)_$(corner).lib $(PNR_TOP)_$(corner).spef)) $(handoff_sdcs)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF_DIR)/$(PNR_TOP).gds: $(PNR_DIR)/final/$(PNR_TOP).gds
+$(HANDOFF_DIR)/$(PNR_TOP).lef: $(views_lef)
+$(HANDOFF_DIR)/$(PNR_TOP).pins: flow/$(PNR_TOP).pins
+$(HANDOFF_DIR)/power.rst: doc/power.rst
+
+$(HANDOFF_DIR)/$(PNR_TOP).gds $(HANDOFF_DIR)/$(PNR_TOP).lef $(HANDOFF_DIR)/$(PNR_TOP).pins $(HANDOFF_DIR)/power.rst:
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(PNR_TOP)_%.lib: $(VIEWS_DIR)/$(PNR_TOP)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(PNR_TOP).def $(HANDOFF_DIR)/$(PNR_TOP).v: $(HANDOFF_DIR)/%: $(PNR_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(PNR_DIR)/final/$* $@
+
+$(HANDOFF_DIR)/$(PNR_TOP)_%.spef: $(PNR_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(PNR_DIR)/final/$(PNR_TOP).spef $@
+
 include tools/sim.mk
 
 SIGNOFF_CONFIG := signoff/luverne_dof.toml
@@ -88,7 +118,7 @@ check-clock: $(CLOCK_LEFS) $(CLOCK_LIBS)
 	if [ -f $(CLOCK_REPORT) ]; then cat $(CLOCK_REPORT); exit $$status; fi; \
 	tail -n 3 $(CLOCK_DIR)/openroad.log; exit 1
 
-# hand-off views read back: pins, corner order and the abstract's size
+# hand-off views read back: pins, corner order, the abstract's size and the constraints against sign-off's
 .PHONY: check-views
-check-views: views
-	checks/views/run.sh $(PNR_DIR)/views build/checks/views
+check-views: handoff
+	CHECK_THREADS=$(CHECK_THREADS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) checks/views/run.sh $(HANDOFF_DIR) $(CHECK_DIR)/views
