@@ -64,6 +64,14 @@ $(HANDOFF_DIR)/$(PNR_TOP)_%.spef: $(PNR_DIR)/final.odb
 	@mkdir -p $(@D)
 	cp $(PNR_DIR)/final/$(PNR_TOP).spef $@
 
+# tables of the integration notes from the built layout and the last sign-off run, named by INTEGRATION_RUN
+INTEGRATION_RUN ?= full7
+
+.PHONY: integration-tables
+
+integration-tables:
+	python3 scripts/integration_tables.py --run $(INTEGRATION_RUN) --output doc/integration_tables.rst
+
 include tools/sim.mk
 
 SIGNOFF_CONFIG := signoff/luverne_dof.toml

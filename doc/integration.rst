@@ -2,38 +2,92 @@ Luverne-DOF integration notes
 =============================
 
 Luverne-DOF sits in the cinematic-video path between the spine, which fetches the image in stripes, and the
-compositor, which blends the blurred image with the sharp one. This note gives what the SoC must do to use the
-block. The ports and their rules are in the Luverne-DOF interface, and the design and its physical plan are in
-the Luverne-DOF specification.
+compositor, which blends the blurred image with the sharp one. This note gives what the SoC top must provide and
+what it can rely on. The ports and their rules are in the Luverne-DOF interface, and the design and its physical
+plan are in the Luverne-DOF specification.
+
+Figures taken from the layout come from run full7, a rebuild of layout L7 from a clean checkout whose sign-off
+figures equal those of runs full5 and full6. The tables that hold them are generated from the build outputs by
+``make integration-tables``, which stops if an input is missing or cannot be read, so a new layout gets new
+tables.
 
 Stream from the spine
 ---------------------
 
 The spine sends each stripe as its own frame. A stripe starts with a configuration packet when the settings
 change, then its first row with the start-of-frame bit, then each row as exactly W beats with ``tlast`` on the
-W-th, and it ends with an end-of-frame packet. W includes the 7 overlap columns on each side. The block blurs
-across the overlap, and the compositor discards those columns of the output. With TAPS 17 the horizontal
-reach is 8 columns, one more than the overlap, so the outermost kept column of a stripe lacks its tap at
-distance 8, which matters only where that tap's CoC is 29 quarter pixels or more. An overlap of 8 columns
-removes this.
+W-th, and it ends with an end-of-frame packet. W includes the overlap columns on both sides of the stripe. The
+block blurs across the overlap, and the compositor discards those columns of the output. The vertical pass needs
+no overlap, because a stripe holds the whole height of the image.
 
-Settings take effect at the next start of frame, so a configuration packet must come before the first row of
-the stripe it is meant for. After a reset the settings are back at their reset values and must be sent again.
+With TAPS 17 a pixel's horizontal taps reach 8 columns to each side, one more than the spine's overlap of 7
+columns. The outermost kept column of a stripe then lacks its tap at distance 8, which lies in the next stripe,
+and it differs from a blur over the whole line wherever that tap's CoC is 29 quarter pixels or more (the reach
+rule in the Luverne-DOF specification, section Arithmetic). The SoC must choose one of the settings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Overlap on each side
+     - Maximum-radius field
+     - Effect
+   * - 8 columns
+     - 8 (RADIUS)
+     - Every kept column has all its taps, and the blur reaches the full radius of 8 pixels. W is at most 256,
+       so a stripe keeps at most 240 columns, and a 3840-column line still needs 16 stripes. The beats of a
+       4K120 frame take 78.9% of the cycles instead of the 78.3% of the Luverne-DOF specification, section
+       Throughput and latency, and the longest row period at 120 frames a second stays 324 cycles.
+   * - 7 columns
+     - 7 or less
+     - The CoC saturates at 28 quarter pixels or less, so no tap at distance 8 ever has weight and the seams are
+       exact. The largest blur radius is then 7 pixels, in both directions.
+   * - 7 columns
+     - 8
+     - Not allowed. A seam column differs from the full-line blur where a neighbour 8 columns away, across the
+       seam, has a CoC of 29 quarter pixels or more.
 
 For the fixed latency the spine keeps the beats of each row back to back and the row period constant within a
-stripe. The end-of-frame packet must come no later than the next row would have started, as the Luverne-DOF
-interface, section Frame end and drain, gives it. An end-of-frame packet sent right after the last row meets
+stripe. The end-of-frame packet must come no later than the next row would have started, as given in the
+Luverne-DOF interface, section Frame end and drain. An end-of-frame packet sent right after the last row meets
 this, also with rows back to back. A start of frame sent in place of the end of frame also closes the stripe,
-under the same rule.
+under the same rule. After the end of frame the block takes no input for about RADIUS row periods while it brings
+out the last rows. ``s_axis_tready`` falls after at most two more beats and rises when the block can take the
+next stripe.
 
-After the end of frame the block takes no input for about RADIUS row periods while it brings out the last rows.
-``s_axis_tready`` falls after at most two more beats and rises when the block can take the next stripe.
+Configuration
+-------------
+
+The configuration has no register port. It travels in band as a one-beat packet with ``s_axis_tuser[2:1]`` at
+1 and ``tlast`` set. Its fields (focus, gain, maximum radius, ramp and width minus one) are given in the
+Luverne-DOF interface, section Configuration. The spine writes width minus one as W - 1 and the maximum radius as
+chosen above. The packet is written to a shadow set at once and takes effect at the next start of frame, so it
+must come before the first row of the stripe it is meant for. The last packet before a start-of-frame row wins.
+
+The reset values pass the image through unchanged (gain 0), with W 256 and the maximum radius at RADIUS. They
+are not the settings of a stripe, so the spine must send a configuration packet after every reset before the
+first start-of-frame row.
+
+Reset
+-----
+
+``core_rst_n`` is a synchronous reset, active low. The SoC must drive it from a register on ``core_clk``,
+because the block registers it at the port with no synchronizer, and it is timed like the stream inputs. The
+clock must run during reset, and one edge with the reset low is enough. With ``n`` the first edge at which the
+reset is low and ``m`` the first edge after it at which the reset is high, ``s_axis_tready`` and
+``m_axis_tvalid`` are low from edge ``n + 3`` to edge ``m + 3``, and the first input beat can transfer on edge
+``m + 4``. That beat is the first beat of a packet, and a pixel row without the start-of-frame bit is dropped
+because no frame is open. The Luverne-DOF interface, section Reset, gives the full sequence.
+
+Beats in flight are lost at a reset, and ``m_axis_tvalid`` may fall without a transfer, which the AXI4-Stream
+rules do not otherwise allow. The spine and the compositor should be reset with the block, or discard the
+stripe that the reset cut.
 
 Output to the compositor
 ------------------------
 
 Each output row leaves RADIUS row periods plus a fixed number of cycles after its own input row. The fixed part
-is the total of the table under Pipeline in the Luverne-DOF specification, which the bench measures as
+is the total of the table in the Luverne-DOF specification, section Pipeline, which the bench measures as
 ``latency_extra_cycles``. The compositor delays the sharp image by the same amount. ``m_axis_tuser[0]`` marks
 the first beat of each stripe, and ``m_axis_tuser[1]`` marks the last beat of a row that the block had to
 repair because its input row was short or long. Each output beat also carries the pixel's own CoC for the
@@ -42,54 +96,125 @@ blend.
 The sink should hold ``m_axis_tready`` high. Backpressure stops the whole block, and after at most two beats
 also the input.
 
-Reset
------
-
-``core_rst_n`` is a synchronous reset, active low. The SoC must drive it from a register on ``core_clk``,
-because the block registers it at the port with no synchronizer, and it is timed like the stream inputs. The
-clock must run during reset, and one edge with the reset low is enough. The edges on which the reset takes
-effect and the first input beat can transfer are given in the Luverne-DOF interface, section Reset. Beats in
-flight are lost, and ``m_axis_tvalid`` may fall without a transfer. The spine and the compositor should be
-reset with the block, or discard the stripe that the reset cut.
-
-Scan
-----
-
-``scan_en`` is held at 0 in function and at 1 for shift, which runs at up to 100 MHz. Capture runs with
-``scan_en`` at 0. The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. The
-scan flops have only an inverting output, so each chain inverts the data at every flop, and the pattern set
-must allow for it. The chain order is in the routed netlist. The SRAMs are not scanned. ``scan_en`` also opens
-every clock gate, so the whole block shifts.
-
 Clocking
 --------
 
-``core_clk`` is the only clock, at 1.35 GHz. It enters at its pin on the south edge, and the block's insertion
-delay is in its Liberty views. The port budgets count from the mean clock arrival at the block's registers.
-The spine's and the compositor's flops abut the block, and both streams are registered on both sides of the
-boundary.
+``core_clk`` is the only clock, at 1.35 GHz (740.7 ps) in function and at up to 100 MHz in scan shift. It enters
+at its pin on the south edge. The tables give the insertion delay of the block's tree at each corner.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clock
+   :end-before: .. end clock
+
+The constraints set every port delay against the register whose clock arrives nearest the mean arrival of all
+registers, so every port budget counts from the mean arrival of the registers and not from the clock pin.
+Sign-off's mean also holds the delay of the ``BUFx2_ASAP7_75t_R`` that the constraints put on every input, and
+the SoC's own driver takes its place. The SoC must clock the spine's and the compositor's flops at the boundary
+at the block's mean arrival, so its tree treats ``core_clk`` as a sink whose insertion delay is the mean from
+the pin, at the transition that the SoC drives. The Liberty views leave the driver out as well, and their min
+and max clock tree paths are the extremes of the tree, from which the budgets do not count.
+
+With that clock, the budgets in the Luverne-DOF interface, section Port timing, read as follows. An input delay
+is the time from the mean arrival to the latest change at the pin, so the spine's clock-to-output and wire to an
+input pin must fit in it. An output delay is the time that the path from the pin to the capturing flop may
+take, its setup included. The minimum delays are 0, so the SoC's data may change no earlier than the mean
+arrival, and the hold of the SoC's capturing flops must be met by its own wire and clock. Both streams are
+registered on both sides of the boundary.
+
+The SRAM clocks arrive about 100 ps before the mean of the registers by design, to cover the SRAM's input hold
+(the Luverne-DOF specification, section Clock tree). The clock report's smallest insertion delay is that of a
+flop, and the SRAMs' arrivals are listed apart.
 
 Pins
 ----
 
-All pins are on the south edge, on M5, in the order of the Luverne-DOF specification, section Pins. The input
-stream is at the west end with ``s_axis_tdata[0]`` first, the clock, reset and scan pins are at the middle,
-and the output stream is at the east end. The pin order file is part of the hand-off.
+All signal pins are on the south edge, on M5, in the order of the Luverne-DOF specification, section Pins. The
+input stream is at the west end with ``s_axis_tdata[0]`` first, the clock, reset and scan pins are in the
+middle, and the output stream is at the east end. The pin order file is part of the hand-off, and the generator
+stops if the layout departs from it or if the layout and the abstract disagree.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
 
 Power
 -----
 
-The block has one supply, VDD, and its ground, VSS. They reach the block on its M9 straps. The SoC's grid must
-connect to them at least at the feed points that the block's IR analysis assumes, given in the Luverne-DOF
-specification, section Layers and power grid. The block's static drop limit is its share of the SoC's budget,
-and the SoC's drop to those points adds to it. The power note gives the block's total power, SRAMs included.
-The SRAM's Liberty charges its clock energy on every cycle, so the SRAMs' share does not fall when the block
-is idle.
+The block has one supply, VDD, and its ground, VSS. Its supply pins are its M9 straps, which run north to
+south over the whole core with VDD and VSS alternating. The M8 straps belong to the SRAMs' grids, lie over the
+SRAMs and are not pins. The abstract obstructs M1 to M9 over the whole outline, so the SoC's grid reaches the
+straps from the layer above M9 (Pad in the ASAP7 stack).
+
+.. include:: integration_tables.rst
+   :start-after: .. begin straps
+   :end-before: .. end straps
+
+The static IR analysis of sign-off feeds each net at fixed points, which stand for the SoC's grid. That grid
+crosses the block's M9 straps every 50 um, on lines of a 50 um lattice centred on the die, so every M9 strap is
+fed where each of those lines crosses it. Feeding the straps along their whole length would make them ideal
+and hide the drop in the block's own mesh and via stacks. Feeding one strap of each net at each lattice point
+would leave the other straps to be fed through the M1 and M2 rails, which the SoC's grid does not do (that
+reading gave 21.7% on layout L3).
+
+.. include:: integration_tables.rst
+   :start-after: .. begin feed
+   :end-before: .. end feed
+
+The SoC must connect to every M9 strap of each net at least at these points. With fewer or other points the
+drop in the table does not hold, and the analysis must be run again with the SoC's points. The block's limit is
+its share of the SoC's budget, and the SoC's drop to these points adds to it. In run full7 the worst drop of
+each net lies at an SRAM, whose current rests on the SRAM's typical view (see SRAM views). The Luverne-DOF power
+note gives the block's power at TT, SRAMs included. The SRAM's Liberty charges its clock energy on every cycle,
+so the SRAMs' share does not fall when the block is idle. The partial-load power target of the requirements is
+not met, as listed in the Status table of the top-level Luverne-DOF document.
+
+Scan
+----
+
+``scan_en`` is held at 0 in function and at 1 for shift. Capture runs with ``scan_en`` at 0. ``scan_en`` also
+opens every clock gate, so the whole block shifts. The shift mode is timed at a period of 10 ns (100 MHz), with
+the same clock uncertainty and derates as the function mode and with the port delays of the shift column in
+the Luverne-DOF interface, section Port timing, counted from the same mean arrival. Sign-off run full7 passed
+setup and hold in both modes at every corner. The chains are stitched after placement, so their order is in the
+routed netlist. The SRAMs are not scanned and have no test bypass, so in capture the line buffer's read
+registers take the SRAMs' outputs, which the pattern set must treat as unknown unless it models the macros.
+
+The scan flops have only an inverting output, so the data invert at every flop, and a chain returns its input
+inverted when it holds an odd number of inversions. The pattern set must allow for it.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
+SRAM views
+----------
+
+The SRAM, ``fakeram_256x64``, has a typical timing and power view only. Everything the block's figures take
+from it is an estimate, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - What rests on the typical view
+   * - setup and hold of the SRAM paths at SS and FF
+     - The write, address and read paths of the line buffer use the typical delays with a 10% derate, twice the
+       cells' derate. Their slacks, and those figures of the block's SS and FF Liberty views that these paths
+       set, are estimates. No port path passes through an SRAM.
+   * - SRAM clock lead
+     - The early SRAM clocks are sized for the typical view's input hold of 50 ps at every corner.
+   * - SRAM power
+     - 1.345 pJ on every clock edge whatever the enables do, about 3.6 mW a macro at 1.35 GHz, in the total
+       power of the Luverne-DOF power note.
+   * - static IR drop
+     - The worst drop of each net lies at an SRAM, whose current is the typical view's power.
 
 Hand-off views
 --------------
 
-The Makefile builds the views below from a clean checkout.
+``make handoff`` builds the views below from a clean checkout into ``build/handoff/``, and ``make check-views``
+reads them back.
 
 .. list-table::
    :header-rows: 1
@@ -100,19 +225,25 @@ The Makefile builds the views below from a clean checkout.
    * - GDS
      - The routed block, with the cells and macros merged.
    * - LEF
-     - The abstract, with the pins on the south edge and the supply pins on M9.
+     - The abstract, with the signal pins on the south edge, the supply pins on M9 and M1 to M9 obstructed.
    * - Liberty
-     - Timing models at SS, TT and FF.
-   * - netlist
-     - The routed netlist, with the scan chains.
+     - Timing models at SS, TT and FF, with the clock tree paths and no driving cell on any input.
+   * - netlist and DEF
+     - The routed netlist, with the scan chains, and the routed DEF.
    * - SPEF
-     - The parasitics of the routed block.
+     - The parasitics of the routed block, one file for each of SS, TT and FF. The kit has one set of extraction
+       rules, so the three files hold the same extraction.
    * - SDC
-     - The constraints of the func and shift modes.
+     - The constraints of the func and shift modes, one file for each mode and corner. Each gives the mean early
+       and late clock arrival at the registers of its corner as numbers, where the constraints in the
+       repository find the arrival as they are read, so that the files stand alone.
    * - pin order
      - The order of the pins along the south edge.
    * - power note
-     - The idle and partial-load ratios, also with the SRAMs included.
+     - The power at full, idle and partial load, also with the SRAMs included.
 
-The SRAM has a typical timing view only, so the block's SS and FF Liberty figures for paths through the
-macros are estimates.
+The hand-off SPEF is the router's own extraction, which holds about 10% more capacitance than sign-off's
+extraction of the same layout, so the arrivals in the hand-off SDC lie 1 to 3 ps above those that sign-off
+used. In shift mode the check reads the cell Liberty without the clock gate's conditional arcs, because with
+``SE`` held at 1 the timer passes no clock edge through the gate, and an integrator's timer with the stock
+Liberty leaves the gated registers of shift mode untimed.
