@@ -97,7 +97,7 @@ needs them no longer. The weights take stages 1 and 2. The products and the weig
 carry-save tree per channel over stages 3 and 4, with a single carry-propagate adder at its end. The
 reciprocal has its own pipeline of eight stages (5 to 12) from the weight-sum register, because an exact
 16-bit reciprocal needs about 3.6 to 4.5 ns of logic at SS. Each of its stages makes two restoring steps and
-gives two quotient bits, and the channel sums and the centre's CoC are carried beside it. The normalization
+gives two quotient bits, while the channel sums wait in the sum ring (see Rings). The normalization
 registers its operands beside the last reciprocal stage and takes stages 13 (the carry-save product) and 14
 (round and select).
 
@@ -111,6 +111,63 @@ The horizontal pass takes its taps from the window. The vertical pass takes them
 tap for each slot. The taps of the far group (``GROUP_B``) have a separate partial tree, described under Clock
 gating and power. In the horizontal pass the far group is the taps at distance 4 and beyond. In the vertical
 pass it is the fixed set of slots RADIUS + 1 to TAPS - 1, whose distances change from row to row.
+
+Rings
+~~~~~
+
+The fields that only travel with a pixel through a pass are written once into a ring of entries and read where
+they are needed, so that no register of stages 4 to 13 carries them. Each pass has two rings. Their positions
+are one-hot control registers, reset to entry 0, and they rotate by one place on every edge with ``advance``,
+with or without a pixel. The entry of the pixel in stage ``n`` therefore always lies a fixed number of places
+behind the newest. The pass's unit gate is open in reset, so the positions are reset even when the pass is
+empty. A pixel owns its entry until it leaves the ring. The entries have no reset, since the valid bits say
+which of them hold a pixel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 14 30
+
+   * - Ring
+     - Entries
+     - Content
+     - Written
+     - Read
+   * - field ring
+     - 12
+     - bypass bit, centre CoC, tag, and the centre RGB of a bypassed pixel
+     - entering stage 3
+     - bypass bits at stages 3 to 12 for the wide gates, at stage 13 for the result select, centre RGB at
+       stage 13, CoC and tag at stage 14
+   * - sum ring
+     - 7
+     - the three channel sums
+     - entering stage 5
+     - entering stage 12, by the normalization's operand registers
+
+An entry is written on the edge at which its pixel enters the stage and read on the edge at which it leaves the
+last stage that needs it, and a new pixel may take an entry on the edge at which the old one is read. The field
+ring is written entering stage 3 and read up to the edge at which the pixel leaves stage 14, 12 edges, and the
+sum ring is written entering stage 5 and read entering stage 12, 7 edges. The centre RGB is written only for a
+bypassed pixel and the channel sums only for one that is not, each under its own gate. The CoC and tag of stage
+14 are read from the ring, so they leave the pass through a 12-way select rather than from a register. A read
+select is closed while the register that it feeds does not load, so its output holds still through a run of
+pixels that do not use it.
+
+Per pixel, the rings leave these registers in stages 3 to 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Pixel
+     - Registers loaded
+   * - bypassed
+     - one field ring entry with its centre RGB, the far group's skip bit, the round-and-select register
+   * - not bypassed
+     - one field ring entry, one sum ring entry, the skip bit, the weight and channel sums, the eight
+       reciprocal stages, the normalization's operand and product registers, the round-and-select register
+
+The valid bits and the ring positions load on every edge with ``advance``.
 
 Output slice
 ~~~~~~~~~~~~
@@ -335,9 +392,9 @@ data.
    multipliers still.
 2. Far group. The far taps have a separate partial tree and registers, gated as one whenever all their weights
    are zero. In the partial-load scene no CoC reaches 13, so the horizontal far group stays gated.
-3. Centre-only bypass. A pixel whose only nonzero weight is the centre's takes a narrow bypass of the same
-   length, which is exact by the identity under Arithmetic. The reciprocal, normalization and carried-sum
-   registers stay gated for it.
+3. Centre-only bypass. A pixel whose only nonzero weight is the centre's keeps its centre RGB in the field
+   ring and leaves with it at stage 14, which is exact by the identity under Arithmetic. The reciprocal, the
+   normalization's operand and product registers and the sum ring stay gated for it.
 4. Reach tags. A line-buffer slot whose row cannot reach the centre at its distance is not read, and its read
    register stays gated.
 

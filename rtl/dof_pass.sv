@@ -131,81 +131,161 @@ module dof_pass #(
     end
   end
 
-  // Control fields of every stage. A bypassed pixel carries its centre RGB on the narrow path, and the gates
-  // of the wide path stay closed for it.
+  // Stage gates. Stages 4 to 13 hold nothing of their own, since the fields that travel with a pixel are kept
+  // in the rings below.
   logic [PRODUCT_STAGE:3] wide_clk;
   logic far_clk;
 
-  for (genvar n = 1; n <= PASS_LATENCY; n++) begin : g_step
-    logic [7:0] coc;
-    logic [TAG_W-1:0] tag;
-
-    dof_clock_gate u_gate (
-      .clk     (unit_clk),
-      .enable  (load[n]),
-      .scan_en (scan_en),
-      .gclk    (stage_clk[n])
-    );
-
-    if (n == 1) begin : g_first
-      always_ff @(posedge stage_clk[n]) begin
-        coc <= center_coc;
-        tag <= in_tag;
-      end
-    end else begin : g_next
-      always_ff @(posedge stage_clk[n]) begin
-        coc <= g_step[n-1].coc;
-        tag <= g_step[n-1].tag;
-      end
-    end
-
-    if (n >= 2 && n <= PRODUCT_STAGE) begin : g_split
-      logic bypass;
-
-      if (n == 2) begin : g_detect
-        always_ff @(posedge stage_clk[n]) begin
-          bypass <= bypass_next;
-        end
-      end else begin : g_follow
-        logic [29:0] narrow_in;
-        logic [29:0] narrow;
-        logic narrow_clk;
-
-        always_ff @(posedge stage_clk[n]) begin
-          bypass <= g_step[n-1].g_split.bypass;
-        end
-
-        if (n == 3) begin : g_center
-          assign narrow_in = center_rgb;
-        end else begin : g_carry
-          assign narrow_in = g_step[n-1].g_split.g_follow.narrow;
-        end
-
-        dof_clock_gate u_narrow_gate (
-          .clk     (unit_clk),
-          .enable  (load[n] & g_step[n-1].g_split.bypass),
-          .scan_en (scan_en),
-          .gclk    (narrow_clk)
-        );
-
-        always_ff @(posedge narrow_clk) begin
-          narrow <= narrow_in;
-        end
-      end
-    end
-
-    if (n >= 3 && n <= PRODUCT_STAGE) begin : g_wide
-      dof_clock_gate u_wide_gate (
+  for (genvar n = 1; n <= PASS_LATENCY; n++) begin : g_stage_gate
+    if (n <= 3 || n == PASS_LATENCY) begin : g_used
+      dof_clock_gate u_gate (
         .clk     (unit_clk),
-        .enable  (load[n] & ~g_step[n-1].g_split.bypass),
+        .enable  (load[n]),
         .scan_en (scan_en),
-        .gclk    (wide_clk[n])
+        .gclk    (stage_clk[n])
       );
+    end else begin : g_unused
+      assign stage_clk[n] = 1'b0;
     end
   end
 
-  assign out_coc = g_step[PASS_LATENCY].coc;
-  assign out_tag = g_step[PASS_LATENCY].tag;
+  // stages 1 and 2: centre CoC, tag and bypass
+  logic [7:0] coc_first;
+  logic [TAG_W-1:0] tag_first;
+  logic [7:0] coc_second;
+  logic [TAG_W-1:0] tag_second;
+  logic bypass_second;
+
+  always_ff @(posedge stage_clk[1]) begin
+    coc_first <= center_coc;
+    tag_first <= in_tag;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    coc_second <= coc_first;
+    tag_second <= tag_first;
+    bypass_second <= bypass_next;
+  end
+
+  // Ring positions. Both rings advance one place on every edge with advance, so that a pixel keeps its entry
+  // until it leaves, and the entry of the pixel in stage n lies n places behind the newest.
+  localparam int FIELD_DEPTH = PASS_LATENCY - 2;
+  localparam int SUM_DEPTH = PRODUCT_STAGE - RECIP_FIRST - 1;
+
+  logic [FIELD_DEPTH-1:0] field_position;
+  logic [SUM_DEPTH-1:0] sum_position;
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      field_position <= FIELD_DEPTH'(1);
+      sum_position <= SUM_DEPTH'(1);
+    end else if (advance) begin
+      field_position <= {field_position[FIELD_DEPTH-2:0], field_position[FIELD_DEPTH-1]};
+      sum_position <= {sum_position[SUM_DEPTH-2:0], sum_position[SUM_DEPTH-1]};
+    end
+  end
+
+  // one-hot position of the entry written at stage m, as seen by a pixel that is now in stage n
+  function automatic logic [FIELD_DEPTH-1:0] field_entry(input logic [FIELD_DEPTH-1:0] position, input int behind);
+    int shift;
+    shift = behind % FIELD_DEPTH;
+    return (position >> shift) | (position << (FIELD_DEPTH - shift));
+  endfunction
+
+  function automatic logic [SUM_DEPTH-1:0] sum_entry(input logic [SUM_DEPTH-1:0] position, input int behind);
+    int shift;
+    shift = behind % SUM_DEPTH;
+    return (position >> shift) | (position << (SUM_DEPTH - shift));
+  endfunction
+
+  // Field ring, written as the pixel enters stage 3. The centre RGB of a bypassed pixel goes into an entry of
+  // its own, so the narrow path costs one write a pixel.
+  localparam int FIELD_W = 1 + 8 + TAG_W;
+
+  logic [FIELD_DEPTH-1:0] field_write;
+  logic [FIELD_DEPTH-1:0][FIELD_W-1:0] field;
+  logic [FIELD_DEPTH-1:0][29:0] narrow;
+
+  assign field_write = field_entry(field_position, 2);
+
+  for (genvar e = 0; e < FIELD_DEPTH; e++) begin : g_field
+    logic field_clk;
+    logic narrow_clk;
+
+    dof_clock_gate u_field_gate (
+      .clk     (unit_clk),
+      .enable  (load[3] & field_write[e]),
+      .scan_en (scan_en),
+      .gclk    (field_clk)
+    );
+
+    dof_clock_gate u_narrow_gate (
+      .clk     (unit_clk),
+      .enable  (load[3] & bypass_second & field_write[e]),
+      .scan_en (scan_en),
+      .gclk    (narrow_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      field[e] <= {bypass_second, coc_second, tag_second};
+    end
+
+    always_ff @(posedge narrow_clk) begin
+      narrow[e] <= center_rgb;
+    end
+  end
+
+  // field reads
+  function automatic logic [FIELD_W-1:0] field_read(input logic [FIELD_DEPTH-1:0] select,
+                                                    input logic [FIELD_DEPTH-1:0][FIELD_W-1:0] entries);
+    logic [FIELD_W-1:0] value;
+    value = '0;
+    for (int e = 0; e < FIELD_DEPTH; e++) begin
+      value = value | ({FIELD_W{select[e]}} & entries[e]);
+    end
+    return value;
+  endfunction
+
+  logic [PRODUCT_STAGE:2] bypass;
+  logic [FIELD_W-1:0] field_out;
+  logic [29:0] narrow_out;
+
+  assign bypass[2] = bypass_second;
+
+  for (genvar n = 3; n <= PRODUCT_STAGE; n++) begin : g_bypass
+    logic [FIELD_W-1:0] field_here;
+
+    assign field_here = field_read(field_entry(field_position, n), field);
+    assign bypass[n] = field_here[FIELD_W-1];
+  end
+
+  assign field_out = field_read(field_entry(field_position, PASS_LATENCY), field);
+
+  logic [FIELD_DEPTH-1:0] narrow_select;
+
+  // A read select stays closed while its register will not load, so that the select's output holds still
+  // through a run of pixels that do not use it.
+  assign narrow_select = field_entry(field_position, PRODUCT_STAGE) & {FIELD_DEPTH{valid[PRODUCT_STAGE] & bypass[PRODUCT_STAGE]}};
+
+  always_comb begin
+    narrow_out = 30'd0;
+    for (int e = 0; e < FIELD_DEPTH; e++) begin
+      narrow_out = narrow_out | ({30{narrow_select[e]}} & narrow[e]);
+    end
+  end
+
+  assign out_coc = field_out[TAG_W +: 8];
+  assign out_tag = field_out[TAG_W-1:0];
+
+  // wide path gates, closed for a bypassed pixel
+  for (genvar n = 3; n <= PRODUCT_STAGE; n++) begin : g_wide
+    dof_clock_gate u_wide_gate (
+      .clk     (unit_clk),
+      .enable  (load[n] & ~bypass[n-1]),
+      .scan_en (scan_en),
+      .gclk    (wide_clk[n])
+    );
+  end
 
   // far group skip bit, and its gate
   logic skip_second;
@@ -221,7 +301,7 @@ module dof_pass #(
 
   dof_clock_gate u_far_gate (
     .clk     (unit_clk),
-    .enable  (load[3] & ~g_step[2].g_split.bypass & ~skip_second),
+    .enable  (load[3] & ~bypass_second & ~skip_second),
     .scan_en (scan_en),
     .gclk    (far_clk)
   );
@@ -272,21 +352,49 @@ module dof_pass #(
     );
   end
 
-  // stages 5 to 12: reciprocal, with the channel sums carried beside it up to stage 11
+  // stages 5 to 12: reciprocal
   logic [71:0] reciprocal;
-  logic [3*SUM_W-1:0] carried_sum;
 
   dof_reciprocal #(
     .DIVISOR_W (WEIGHT_SUM_W),
-    .PAYLOAD_W (3 * SUM_W),
     .COPIES    (3)
   ) u_reciprocal (
-    .stage_clk   (wide_clk[PRODUCT_STAGE-1:RECIP_FIRST]),
-    .divisor     (weight_sum),
-    .payload_in  (channel_sum),
-    .quotient    (reciprocal),
-    .payload_out (carried_sum)
+    .stage_clk (wide_clk[PRODUCT_STAGE-1:RECIP_FIRST]),
+    .divisor   (weight_sum),
+    .quotient  (reciprocal)
   );
+
+  // Sum ring. The channel sums wait beside the reciprocal in one entry, written entering stage 5 and read
+  // entering stage 12, when the next pixel may take the same entry.
+  logic [SUM_DEPTH-1:0] sum_write;
+  logic [SUM_DEPTH-1:0] sum_select;
+  logic [SUM_DEPTH-1:0][3*SUM_W-1:0] held_sum;
+  logic [3*SUM_W-1:0] carried_sum;
+
+  assign sum_write = sum_entry(sum_position, RECIP_FIRST - 1);
+  assign sum_select = sum_entry(sum_position, PRODUCT_STAGE - 2) & {SUM_DEPTH{valid[PRODUCT_STAGE-2] & ~bypass[PRODUCT_STAGE-2]}};
+
+  for (genvar e = 0; e < SUM_DEPTH; e++) begin : g_sum_entry
+    logic sum_clk;
+
+    dof_clock_gate u_sum_gate (
+      .clk     (unit_clk),
+      .enable  (load[RECIP_FIRST] & ~bypass[RECIP_FIRST-1] & sum_write[e]),
+      .scan_en (scan_en),
+      .gclk    (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      held_sum[e] <= channel_sum;
+    end
+  end
+
+  always_comb begin
+    carried_sum = '0;
+    for (int e = 0; e < SUM_DEPTH; e++) begin
+      carried_sum = carried_sum | ({3*SUM_W{sum_select[e]}} & held_sum[e]);
+    end
+  end
 
   // stages 12 to 14: normalization
   for (genvar ch = 0; ch < 3; ch++) begin : g_normalize
@@ -296,8 +404,8 @@ module dof_pass #(
       .operand_clk  (wide_clk[PRODUCT_STAGE-1]),
       .product_clk  (wide_clk[PRODUCT_STAGE]),
       .result_clk   (stage_clk[PASS_LATENCY]),
-      .bypass       (g_step[PRODUCT_STAGE].g_split.bypass),
-      .bypass_value (g_step[PRODUCT_STAGE].g_split.g_follow.narrow[10*ch +: 10]),
+      .bypass       (bypass[PRODUCT_STAGE]),
+      .bypass_value (narrow_out[10*ch +: 10]),
       .sum          (carried_sum[ch*SUM_W +: SUM_W]),
       .reciprocal   (reciprocal[24*ch +: 24]),
       .result       (out_rgb[10*ch +: 10])

@@ -1,13 +1,10 @@
 module dof_reciprocal #(
   parameter int DIVISOR_W = 10,
-  parameter int PAYLOAD_W = 60,
   parameter int COPIES = 3
 ) (
   input  logic [7:0] stage_clk,
   input  logic [DIVISOR_W-1:0] divisor,
-  input  logic [PAYLOAD_W-1:0] payload_in,
-  output logic [COPIES*24-1:0] quotient,
-  output logic [PAYLOAD_W-1:0] payload_out
+  output logic [COPIES*24-1:0] quotient
 );
 
   // The divisor is Wsum / 4, and floor((2^24 - 1) / Wsum) = floor((2^22 - 1) / divisor). The dividend is all
@@ -29,7 +26,6 @@ module dof_reciprocal #(
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     logic [DIVISOR_W-1:0] remainder_in;
     logic [DIVISOR_W-1:0] divisor_in;
-    logic [PAYLOAD_W-1:0] payload_through;
     logic [DIVISOR_W:0] first;
     logic [DIVISOR_W:0] second;
     logic [2*s+1:0] bits_next;
@@ -37,11 +33,9 @@ module dof_reciprocal #(
     if (s == 0) begin : g_head
       assign remainder_in = DIVISOR_W'(63);
       assign divisor_in = divisor;
-      assign payload_through = payload_in;
     end else begin : g_body
       assign remainder_in = g_stage[s-1].g_carry_on.remainder;
       assign divisor_in = g_stage[s-1].g_carry_on.divisor_held;
-      assign payload_through = g_stage[s-1].g_carry_on.payload_held;
     end
 
     assign first = divide_step(remainder_in, divisor_in);
@@ -60,13 +54,11 @@ module dof_reciprocal #(
       logic [DIVISOR_W-1:0] divisor_held;
       logic [2*s+1:0] bits;
       logic [HELD_W-1:0] remainder_held;
-      logic [PAYLOAD_W-1:0] payload_held;
 
       always_ff @(posedge stage_clk[s]) begin
         remainder_held <= second[HELD_W-1:0];
         divisor_held <= divisor_in;
         bits <= bits_next;
-        payload_held <= payload_through;
       end
 
       assign remainder = DIVISOR_W'(remainder_held);
@@ -88,8 +80,5 @@ module dof_reciprocal #(
       end
     end
   end
-
-  // the sums leave one stage early, since the normalization registers its own operands beside the last stage
-  assign payload_out = g_stage[STAGES-2].g_carry_on.payload_held;
 
 endmodule
