@@ -133,11 +133,11 @@ which of them hold a pixel.
      - Written
      - Read
    * - field ring
-     - 12
+     - 11
      - bypass bit, centre CoC, tag, and the centre RGB of a bypassed pixel
      - entering stage 3
-     - bypass bits at stages 3 to 12 for the wide gates, at stage 13 for the result select, centre RGB at
-       stage 13, CoC and tag at stage 14
+     - bypass bits at stages 3 to 12 for the wide gates, at stage 13 for the result select, and the centre
+       RGB, CoC and tag entering stage 14
    * - sum ring
      - 7
      - the three channel sums
@@ -146,10 +146,10 @@ which of them hold a pixel.
 
 An entry is written on the edge at which its pixel enters the stage and read on the edge at which it leaves the
 last stage that needs it, and a new pixel may take an entry on the edge at which the old one is read. The field
-ring is written entering stage 3 and read up to the edge at which the pixel leaves stage 14, 12 edges, and the
-sum ring is written entering stage 5 and read entering stage 12, 7 edges. The centre RGB is written only for a
-bypassed pixel and the channel sums only for one that is not, each under its own gate. The CoC and tag of stage
-14 are read from the ring, so they leave the pass through a 12-way select rather than from a register. A read
+ring is written entering stage 3 and read entering stage 14, 11 edges, and the sum ring is written entering
+stage 5 and read entering stage 12, 7 edges. The centre RGB is written only for a
+bypassed pixel and the channel sums only for one that is not, each under its own gate. The CoC and tag are read
+into registers of stage 14, so the pass's outputs leave from registers as before. A read
 select is closed while the register that it feeds does not load, so its output holds still through a run of
 pixels that do not use it.
 
@@ -162,10 +162,12 @@ Per pixel, the rings leave these registers in stages 3 to 14.
    * - Pixel
      - Registers loaded
    * - bypassed
-     - one field ring entry with its centre RGB, the far group's skip bit, the round-and-select register
+     - one field ring entry with its centre RGB, the far group's skip bit, the round-and-select register and
+       the CoC and tag registers of stage 14
    * - not bypassed
      - one field ring entry, one sum ring entry, the skip bit, the weight and channel sums, the eight
        reciprocal stages, the normalization's operand and product registers, the round-and-select register
+       and the CoC and tag registers of stage 14
 
 The valid bits and the ring positions load on every edge with ``advance``.
 

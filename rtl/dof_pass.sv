@@ -169,7 +169,7 @@ module dof_pass #(
 
   // Ring positions. Both rings advance one place on every edge with advance, so that a pixel keeps its entry
   // until it leaves, and the entry of the pixel in stage n lies n places behind the newest.
-  localparam int FIELD_DEPTH = PASS_LATENCY - 2;
+  localparam int FIELD_DEPTH = PASS_LATENCY - 3;
   localparam int SUM_DEPTH = PRODUCT_STAGE - RECIP_FIRST - 1;
 
   logic [FIELD_DEPTH-1:0] field_position;
@@ -259,7 +259,10 @@ module dof_pass #(
     assign bypass[n] = field_here[FIELD_W-1];
   end
 
-  assign field_out = field_read(field_entry(field_position, PASS_LATENCY), field);
+  // the CoC and tag leave the pass from a register, as the line buffer's first stage has no time for the select
+  always_ff @(posedge stage_clk[PASS_LATENCY]) begin
+    field_out <= field_read(field_entry(field_position, PRODUCT_STAGE), field);
+  end
 
   logic [FIELD_DEPTH-1:0] narrow_select;
 
