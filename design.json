@@ -41,7 +41,8 @@
       "+test=errors",
       "+test=reset",
       "+test=edges",
-      "+test=sharp"
+      "+test=sharp",
+      "+test=rings"
     ]
   },
   "spec": "doc/spec.rst",

@@ -449,7 +449,66 @@ def sharp():
     return stimulus
 
 
-RUNS = [workload, partial, idle, stalls, gaps, config, errors, reset, edges, sharp]
+def decided_outputs(words):
+    start = max((i + 1 for i, word in enumerate(words) if word[0] == OP_RESET), default=0)
+    beats = [(tdata, tuser, tlast) for op, tuser, tlast, tdata in words[start:] if op == OP_BEAT]
+    return len(dof_model.DofModel(TAPS).run(beats))
+
+
+def rings():
+    stimulus = Stimulus(11)
+
+    # With ramp 15 a CoC-0 centre sees its -32 neighbours fully occluded and its CoC-0 neighbours without
+    # coverage, so it keeps the centre weight alone and takes the bypass. A -32 centre gathers the -32 pixels
+    # around it and takes the full path.
+    def row_of(cocs):
+        return [pixel(stimulus.value(), stimulus.value(), stimulus.value(), disparity_for(coc, 512)) for coc in cocs]
+
+    def runs(width):
+        cocs = []
+        coc = stimulus.random.choice([0, -LIMIT])
+        while len(cocs) < width:
+            cocs += [coc] * stimulus.random.randint(1, 20)
+            coc = -LIMIT - coc
+        return cocs[:width]
+
+    # alternate columns, the same in every row
+    width = 32
+    columns = [-LIMIT * (x % 2) for x in range(width)]
+    stimulus.config(focus=512, gain=64, ramp=15, width=width)
+    stimulus.frame([row_of(columns) for _ in range(9)])
+
+    # A checkerboard, then the same image with ramp 0, where every pixel takes the full path. The second
+    # frame has no end of frame, so the start of the next one begins its drain.
+    board = [row_of([-LIMIT * ((x + y) % 2) for x in range(width)]) for y in range(9)]
+    stimulus.config(focus=512, gain=64, ramp=15, width=width)
+    stimulus.frame(board)
+    stimulus.config(focus=512, gain=64, ramp=0, width=width)
+    for y, pixels in enumerate(board):
+        stimulus.row(pixels, sof=y == 0)
+
+    # runs of 1 to 20 pixels
+    stimulus.config(focus=512, gain=64, ramp=15, width=96)
+    cocs = runs(96)
+    stimulus.frame([row_of(cocs) for _ in range(9)])
+    stimulus.config(focus=512, gain=64, ramp=15, width=64)
+    stimulus.frame([row_of(runs(64)) for _ in range(9)])
+
+    # reset in mid-row when at most 32 beats are left to leave, then a frame right after it
+    stimulus.config(focus=512, gain=64, ramp=15, width=width)
+    for y in range(RADIUS + 4):
+        stimulus.row(row_of(columns if y % 2 else runs(width)), sof=y == 0)
+    stimulus.row(row_of(columns)[:RADIUS + 13], tlast=False)
+    stimulus.wait_output(decided_outputs(stimulus.words) - 32)
+    stimulus.reset()
+
+    stimulus.config(focus=512, gain=64, ramp=15, width=width)
+    cocs = runs(width)
+    stimulus.frame([row_of(cocs) for _ in range(9)])
+    return stimulus
+
+
+RUNS = [workload, partial, idle, stalls, gaps, config, errors, reset, edges, sharp, rings]
 
 
 def expected(name, words):
