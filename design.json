@@ -42,7 +42,7 @@
       "+test=reset",
       "+test=edges",
       "+test=sharp",
-      "+test=rings"
+      "+test=gating"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,12 +5,15 @@ The architecture was reviewed against the requirements before design work, by wo
 and recomputing its budgets. Each fault below was shown with a failing case, and the architecture or the layout
 flow carries its fix. Rows R1 to R11 come from the review of the plan, and rows C1 to C5 from the review of the
 changes that followed. Their failing cases were worked at TAPS 15, the value planned then. Rows P1 to P4 come
-from the first layouts at TAPS 17 and their sign-off runs. A serious fault gives wrong pixels, wrong timing at
+from the first layouts at TAPS 17 and their sign-off runs. Rows W1 to W5 come from the review of the pass rings
+and rows W6 and W7 from the review of the window's older entries, two changes made after RTL freeze for the
+partial-load power target, each reviewed from the requirements and the changed specification before its RTL was
+kept. A serious fault gives wrong pixels, wrong timing at
 the ports or a missed target. A minor one gives an unknown value, a misleading figure or a weak rule without
 harm to the pixels.
 
 Bench runs are named by their test (workload, idle, partial, stalls, gaps, config, errors, reset, edges,
-sharp). Other checks are named by what they measure.
+sharp, gating). Other checks are named by what they measure.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +169,54 @@ sharp). Other checks are named by what they measure.
      - serious
      - Each repair in the flow lifts the case analysis on ``scan_en`` while it runs.
      - the sign-off electrical check (run ``full5``: worst SE pin 263 ps)
+   * - W1
+     - The ring positions lie under the pass's unit gate, which the plan opened only for valid pixels. A reset
+       with the pass empty would leave positions from power-up or from scan shift that are not one-hot, and a
+       two-hot position gave pixel 1 the CoC and tag of pixel 7 in a cycle model.
+     - serious
+     - The plan states that the unit gate is open in reset and that the positions are control registers reset
+       to entry 0.
+     - the four-state reset simulation (``make check-reset-x``), the gating and reset runs
+   * - W2
+     - Item 3 of Clock gating and power said the normalization stays gated for a bypassed pixel, which would
+       gate the round-and-select register too. A bypassed pixel right behind a full-path one then left with the
+       other pixel's RGB.
+     - serious
+     - The round-and-select register loads for every valid pixel, and only the operand and product registers
+       and the sum ring are gated for a bypassed pixel.
+     - the gating run, which alternates bypassed and full-path pixels in both passes under stalls
+   * - W3
+     - The sum ring had 8 entries, one more than its write at stage 5 and read at stage 12 need, when a pixel
+       may take the entry that is read on the same edge.
+     - minor
+     - 7 entries.
+     - the gating run and every other bench run
+   * - W4
+     - The plan's sentence that each pixel writes two entries and clocks no other register of stages 4 to 13
+       held for neither kind of pixel.
+     - minor
+     - A table gives the registers that a bypassed and a full-path pixel load.
+     - the power note's unit table
+   * - W5
+     - The pass's CoC and tag left through a 12-way select of the field ring, with no register. The review
+       estimated the budget at the line buffer's first registers as sufficient but could not settle it. The
+       layout of the window change missed setup by 35.1 ps on that path (run ``pa2``).
+     - serious
+     - The field ring is read entering stage 14 into registers, and has 11 entries.
+     - the sign-off slack check
+   * - W6
+     - The window paragraph did not say which CoC decides whether an older entry takes a word. Read literally,
+       an entry compared the stale CoC left in the entry before it, so after a pixel of CoC 32 and ramp 0 a
+       CoC-0 pixel copied the stale word two entries on and gave a centre three columns later a weight sum of
+       768 for 512.
+     - serious
+     - The plan states the rule: an older entry takes the word only if the entry before it holds a live word
+       (for the first older entry, the centre holds a beat) whose CoC reaches the new distance.
+     - the gating run
+   * - W7
+     - After power-up in a four-state simulation the centre's CoC is unknown until the first pixel arrives,
+       and the take decision of the first older entry, a clock-gate enable, was unknown for nine shifts.
+     - minor
+     - The first older entry's decision includes the centre's valid bit, and the live bits are reset, with
+       their gate open in reset.
+     - the four-state reset simulation (``make check-reset-x``)

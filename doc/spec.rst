@@ -88,6 +88,16 @@ entries ``i + 1`` to RADIUS. For an older entry (``i`` > RADIUS) it is an ``eol`
 ``i``. The distance of tap ``i`` is always ``abs(i - RADIUS)``, from 0 to 8. The centre's tag {``sof``,
 ``eol``, ``rowerr``, ``col``} travels with the pixel through the pass.
 
+An older entry (``i`` > RADIUS) takes a pixel's RGB and CoC only while the pixel can still have weight there.
+By the reach rule under Arithmetic, a pixel has weight at distance ``k`` only if ``abs(c) >= 4k - 3``, and the
+distance grows by one with each shift past the centre. On a shift, entry RADIUS + 1 takes the centre's word if
+the centre holds a beat and its CoC reaches distance 1, and each older entry ``i`` takes the word of entry
+``i - 1`` if that entry's live bit is set and its CoC reaches distance ``i - RADIUS``. Each older entry's live
+bit is loaded on every shift with whether it took the word, and tap ``i`` is also switched off when its live bit
+is clear, so a word left from an earlier pixel is never read. The live bits, reset to 0, and the older entries'
+row ends move on every shift under one gate, so the tap masks stay exact. The word of an in-focus pixel (CoC 0)
+is not copied past the centre, and that of a pixel with ``abs(c) <= 12`` goes at most three entries further.
+
 Passes
 ~~~~~~
 

@@ -68,6 +68,45 @@ module dof_hwindow #(
     end
   end
 
+  // An older entry takes a pixel's word only while the pixel can still weigh there, which the reach rule
+  // decides from its CoC. The live bit and the row end move with every shift, so tap masks stay exact.
+  logic [TAPS-1:RADIUS+1] need;
+  logic [TAPS-1:RADIUS+1] entry_live;
+  logic [TAPS-1:0]        next_live;
+  logic                   older_gclk;
+
+  for (genvar i = RADIUS + 1; i < TAPS; i++) begin : g_need
+    logic [7:0] magnitude;
+    logic       earlier_live;
+
+    assign magnitude = entry_coc[i-1][7] ? 8'(-entry_coc[i-1]) : entry_coc[i-1];
+
+    if (i == RADIUS + 1) begin : g_center
+      assign earlier_live = entry_valid[RADIUS];
+    end else begin : g_older
+      assign earlier_live = entry_live[i-1];
+    end
+
+    assign need[i] = earlier_live & (magnitude >= 8'(4 * (i - RADIUS) - 3));
+  end
+
+  assign next_live = {need, {(RADIUS + 1){1'b1}}};
+
+  dof_clock_gate u_older_gate (
+    .clk     (clk),
+    .enable  (shift | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (older_gclk)
+  );
+
+  always_ff @(posedge older_gclk) begin
+    if (!rst_n) begin
+      entry_live <= '0;
+    end else begin
+      entry_live <= need;
+    end
+  end
+
   // entries
   logic [TAPS-1:0] entry_gclk;
 
@@ -79,9 +118,12 @@ module dof_hwindow #(
     if (i == 0) begin : g_first
       assign word_in = {in_coc, in_rgb};
       assign load    = advance & in_valid;
-    end else begin : g_next
+    end else if (i <= RADIUS) begin : g_next
       assign word_in = {entry_coc[i-1], entry_rgb[i-1]};
       assign load    = shift & entry_valid[i-1];
+    end else begin : g_older
+      assign word_in = {entry_coc[i-1], entry_rgb[i-1]};
+      assign load    = shift & entry_valid[i-1] & need[i];
     end
 
     dof_clock_gate u_entry_gate (
@@ -99,10 +141,18 @@ module dof_hwindow #(
     assign entry_rgb[i] = word[29:0];
 
     // row end, not needed in the oldest entry, which leaves at the next shift
-    if (i < TAPS - 1) begin : g_row_end
+    if (i <= RADIUS) begin : g_row_end
       logic row_end;
 
       always_ff @(posedge entry_gclk[i]) begin
+        row_end <= next_eol[i];
+      end
+
+      assign entry_eol[i] = row_end;
+    end else if (i < TAPS - 1) begin : g_older_row_end
+      logic row_end;
+
+      always_ff @(posedge older_gclk) begin
         row_end <= next_eol[i];
       end
 
@@ -157,7 +207,7 @@ module dof_hwindow #(
 
   always_comb begin
     for (int i = 0; i < TAPS; i++) begin
-      next_off[i] = ~next_valid[i];
+      next_off[i] = ~next_valid[i] | ~next_live[i];
       if (i < RADIUS) begin
         for (int j = i + 1; j <= RADIUS; j++) begin
           next_off[i] = next_off[i] | next_row_end[j];

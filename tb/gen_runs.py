@@ -455,8 +455,7 @@ def decided_outputs(words):
     return len(dof_model.DofModel(TAPS).run(beats))
 
 
-def rings():
-    stimulus = Stimulus(11)
+def add_rings(stimulus):
 
     # With ramp 15 a CoC-0 centre sees its -32 neighbours fully occluded and its CoC-0 neighbours without
     # coverage, so it keeps the centre weight alone and takes the bypass. A -32 centre gathers the -32 pixels
@@ -505,10 +504,97 @@ def rings():
     stimulus.config(focus=512, gain=64, ramp=15, width=width)
     cocs = runs(width)
     stimulus.frame([row_of(cocs) for _ in range(9)])
+
+
+# CoCs at each reach threshold of an older entry and one below it
+THRESHOLDS = sorted({sign * value for k in range(1, RADIUS + 1) for value in (4 * k - 3, 4 * k - 4)
+                     for sign in (1, -1)} - {0})
+
+
+def add_reach(stimulus):
+
+    def bright(coc):
+        return pixel(stimulus.random.randrange(768, 1024), stimulus.random.randrange(768, 1024),
+                     stimulus.random.randrange(768, 1024), disparity_for(coc, 512))
+
+    def dark(coc):
+        return pixel(stimulus.random.randrange(256), stimulus.random.randrange(256), stimulus.random.randrange(256),
+                     disparity_for(coc, 512))
+
+    def mixed(width):
+        choices = [0] * 16 + [LIMIT, -LIMIT] * 4 + THRESHOLDS
+        return [bright(coc) if coc else dark(0) for coc in (stimulus.random.choice(choices) for _ in range(width))]
+
+    # one large pixel in a row of in-focus ones, at the row start and in mid-row
+    width = 44
+    for ramp, column, coc in ((0, 0, LIMIT), (0, width // 2, -LIMIT), (12, 0, LIMIT), (12, width // 2, LIMIT)):
+        stimulus.config(focus=512, gain=64, ramp=ramp, width=width)
+        pixels = [dark(0) for _ in range(width)]
+        pixels[column] = bright(coc)
+        stimulus.frame([pixels])
+
+    # Row k holds one segment for each CoC at and below the threshold of distance k, a pixel of CoC 0 or
+    # +-32 just before it and in-focus pixels after it. The pixel k columns after it is the centre that needs
+    # it. With ramp 12 that centre has CoC -32, so negative taps are not occluded.
+    for ramp in (0, 12):
+        stimulus.config(focus=512, gain=64, ramp=ramp, width=width)
+        rows = []
+        for k in range(1, RADIUS + 1):
+            pixels = []
+            for coc in (4 * k - 3, -(4 * k - 3), 4 * k - 4, -(4 * k - 4)):
+                lead = stimulus.random.choice([0, LIMIT, -LIMIT])
+                segment = [bright(lead) if lead else dark(0), bright(coc) if coc else dark(0)]
+                segment += [dark(0) for _ in range(width // 4 - 2)]
+                if ramp:
+                    segment[1 + k] = dark(-LIMIT)
+                else:
+                    segment[1 + k] = dark(stimulus.random.choice([0, LIMIT, -LIMIT]))
+                pixels += segment
+            rows.append(pixels)
+        stimulus.frame(rows)
+
+    # Short rows, back to back and with gaps, so that flush shifts and row ends pass the older entries. Every
+    # third row has a large pixel first, and every third one ends with one.
+    between = [0, 1, 3, 7, RADIUS, RADIUS + 1, 20]
+    for width, ramp, spaced in ((1, 0, False), (2, 12, True), (9, 0, False), (9, 12, True), (17, 0, True),
+                                (17, 12, False)):
+        stimulus.config(focus=512, gain=64, ramp=ramp, width=width)
+        for y in range(12):
+            pixels = mixed(width)
+            if width > 2 and y % 3 == 1:
+                pixels = [bright(stimulus.random.choice([LIMIT, -LIMIT]))] + [dark(0) for _ in range(width - 1)]
+            elif width > 2 and y % 3 == 2:
+                pixels[-1] = bright(stimulus.random.choice([LIMIT, -LIMIT]))
+            if y > 0 and spaced:
+                stimulus.gap(between[y % len(between)])
+            stimulus.row(pixels, sof=y == 0)
+        stimulus.end_of_frame()
+
+    # reset in mid-row while the older entries hold large pixels, then small CoCs only
+    width = 32
+    stimulus.config(focus=512, gain=64, ramp=0, width=width)
+    for y in range(RADIUS + 4):
+        stimulus.row(mixed(width), sof=y == 0)
+    stimulus.row([bright(stimulus.random.choice([LIMIT, -LIMIT])) for _ in range(RADIUS + 13)], tlast=False)
+    stimulus.wait_output(decided_outputs(stimulus.words) - 32)
+    stimulus.reset()
+
+    stimulus.config(focus=512, gain=64, ramp=0, width=width)
+    small = [0] * 4 + [c for c in range(-4, 5) if c != 0]
+    stimulus.frame([[bright(coc) if coc else dark(0) for coc in (stimulus.random.choice(small) for _ in range(width))]
+                    for _ in range(9)])
+
+
+# The pass rings and the window's older entries, both gated by the data: bypassed and full-path pixels
+# alternating, then CoCs at each reach threshold of an older entry.
+def gating():
+    stimulus = Stimulus(11)
+    add_rings(stimulus)
+    add_reach(stimulus)
     return stimulus
 
 
-RUNS = [workload, partial, idle, stalls, gaps, config, errors, reset, edges, sharp, rings]
+RUNS = [workload, partial, idle, stalls, gaps, config, errors, reset, edges, sharp, gating]
 
 
 def expected(name, words):

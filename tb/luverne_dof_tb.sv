@@ -566,7 +566,7 @@ module luverne_dof_tb;
         measure_latency = 1'b1;
         constant_latency = 1'b1;
       end
-      "stalls", "rings": begin
+      "stalls", "gating": begin
         random_source = 1'b1;
         random_sink = 1'b1;
       end
