@@ -3,3 +3,6 @@
 # the same ends are not padded again at every stage.
 set setup_margin 0
 set hold_margin 5
+
+# A hold buffer on a setup miss comes out when the hold path through it keeps this much at FF without it, in ps.
+set hold_removal_margin 15
