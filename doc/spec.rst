@@ -396,7 +396,7 @@ The SRAM clock pins are not gated. They hang on early buffers of the tree (see C
 selects the edges at which a macro reads or writes.
 
 Gating by stage alone does not reach the partial-load target, because the window, the read registers and the
-reciprocal and normalization pipelines would still clock on every beat. Four gates therefore depend on the
+reciprocal and normalization pipelines would still clock on every beat. Five gates therefore depend on the
 data.
 
 1. Operand isolation. A tap's RGB operand register loads only when its weight is nonzero. A weight register
@@ -409,10 +409,15 @@ data.
    normalization's operand and product registers and the sum ring stay gated for it.
 4. Reach tags. A line-buffer slot whose row cannot reach the centre at its distance is not read, and its read
    register stays gated.
+5. Window reach. An older window entry takes a pixel's word only while the pixel can weigh at its distance,
+   as described under Window, so the words of in-focus pixels stop at the centre.
+
+The fields that travel with a pixel through a pass are kept in rings (see Rings), so the stage gates of
+stages 4 to 13 are gone and a pixel loads one entry of each ring that it uses.
 
 A gated register holds the data of an earlier pixel or row. Every gated slot read and the gated far group
-therefore carry a skip bit that forces their weights and partial sums to zero, so that stale data never reach
-a sum.
+therefore carry a skip bit that forces their weights and partial sums to zero, and an older window entry a live
+bit that switches its tap off, so that stale data never reach a sum.
 
 Power is measured at TT on the routed netlist with extracted parasitics and the bench's activity, as
 standard-cell power, which is the total less the macros. The full load is the workload run, with all pixels

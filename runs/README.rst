@@ -153,3 +153,63 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 22,671
+   * - full7
+     - ``make signoff`` on L7 from a clean checkout after the die-area goal joined the locked limits
+       (``power_partial.rst``): SIGNOFF PASS, 29 checks, the same figures as full5; partial-load power 60.7%
+     - sign-off
+     - +7.6
+     - 0
+     - +12.7
+     - n/a
+     - 0 deck markers
+     - 22,671
+   * - pa1 to pa1c
+     - power attempt 1, the pass rings (``power_partial.rst``): ratio 58.6%, 58.5% and 57.9%; pa1 missed setup
+       on an SRAM write path, pa1c registers the pass outputs again
+     - final stage
+     - -15.6, +1.3, +12.4
+     - not read
+     - +14.1, +14.0, +7.8
+     - not read
+     - not read
+     - 22,782 (pa1c)
+   * - pa2, pa2b
+     - power attempt 2, the window's older entries gated by reach, on pa1b and pa1c (``power_partial.rst``):
+       ratio 55.7% and 56.1%; pa2 missed setup at the field ring's select into the line buffer
+     - final stage
+     - -35.1, +11.5
+     - not read
+     - n/a, +13.8
+     - not read
+     - not read
+     - 22,954 (pa2b)
+   * - pa3, pa3b
+     - power attempt 3, BUFx12 tree and root cells on pa1b (``power_partial.rst``): ratio 57.9% with a port
+       register 41.3 ps from the mean, and 58.3%; not kept
+     - final stage
+     - +6.8, +2.7
+     - not read
+     - +13, +14
+     - not read
+     - 0 router
+     - 22,816 (pa3b)
+   * - L8
+     - attempts 1 and 2 with the window review's fixes; the routed ECO takes out 97 hold buffers left on
+       setup misses, which had left window-to-tap paths at -22.0 ps (``power_partial.rst``)
+     - GDS
+     - +0.2
+     - 0
+     - +12.2
+     - 4
+     - 0 router
+     - 23,203
+   * - full8
+     - whole sign-off on L8 with ``--record`` (``power_partial.rst``, ``layout_final.rst``): SIGNOFF PASS, 28
+       checks; port skew 32.9 ps, IR 1.74% and 1.91%; partial-load power 56.2%
+     - sign-off
+     - +11.9
+     - 0
+     - +12.0
+     - n/a
+     - 0 deck markers
+     - 23,203
