@@ -213,3 +213,14 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,203
+   * - full9
+     - ``make signoff`` from a clean checkout of commit ``5858154`` (release 1.0): the same layout and figures as
+       full8, SIGNOFF PASS, 28 checks, the record among them; ``signoff run --release`` on it also printed
+       SIGNOFF PASS; deck draws with seeds 2 and 3 on L8 passed
+     - sign-off
+     - +11.9
+     - 0
+     - +12.0
+     - n/a
+     - 0 deck markers
+     - 23,203
