@@ -10,9 +10,10 @@ not the scene. Three attempts were allowed, each aimed at what the table showed,
 ``make check-power`` on a routed layout and each reviewed before its RTL was kept (rows W1 to W7 of the
 Luverne-DOF design review).
 
-Every layout below was built from synthesis to the final stage with the same flow and settings as L7, and each
-figure is the power check's on its routed netlist and SPEF, at TT. Between two builds of the same idea the
-figures moved by up to 0.5 mW with the placement.
+Runs ``pa1b`` and ``pa1c`` are commits ``c68b77e`` and ``c7150a9``. Every layout below was built from synthesis
+to the final stage with the same flow and settings as L7, and each figure is the power check's on its routed
+netlist and SPEF, at TT. Between two builds of the same idea the figures moved by up to 0.5 mW with the
+placement.
 
 Attempt 1, rings for the fields that travel with a pixel
 --------------------------------------------------------
@@ -147,7 +148,8 @@ In ``pa3`` the SRAM buffers' wires slowed the branches they hang on, and a port 
 passed the flow's gates and sign-off's clocks and slack checks (setup +2.9 ps, hold +13.3 ps); the other
 checks were not run on it. It took 1.0 mW of clock-tree power off the full load and 0.7 mW off the partial run,
 but it moved the ratio by 0.2 points, lengthened the clock insertion by about 41 ps at SS and widened the SRAM
-clock lead to 90 to 150 ps. It was not kept.
+clock lead to 90 to 150 ps. It was not kept. Its flow change is ``runs/pa3b_clock_tree.patch``, which
+``git apply`` puts onto commit ``c68b77e``, the RTL of ``pa1b``.
 
 Result
 ------
