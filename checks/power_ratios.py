@@ -49,6 +49,8 @@ def bench_window(log, run_name, window):
     lines = [line for line in lines if line and not TOOL_NOTE.match(line)]
     if not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in lines:
         raise CheckError(f"the {run_name} run does not pass on this netlist, see {log}")
+    if window is None:
+        return None
     values = figures(log)
     start = values.get(f"{window}_start_ns")
     end = values.get(f"{window}_end_ns")
@@ -204,7 +206,7 @@ def power(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--runs", nargs="+", required=True, help="NAME=WINDOW, where WINDOW names the bench's figures")
+    parser.add_argument("--runs", nargs="+", required=True, help="NAME=WINDOW, where WINDOW names the bench's figures, or FIGURES@RUN for an earlier run's window")
     parser.add_argument("--reference", required=True, help="the run whose power the others are divided by")
     parser.add_argument("--limit", action="append", default=[], help="NAME=PERCENT, a limit on the standard cells")
     parser.add_argument("--simulate", required=True, help="the gate-level simulation, without plusargs")
@@ -242,9 +244,22 @@ def main():
         windows = {}
         pin_files = []
         for name, window in runs.items():
+            window, _, same_as = window.partition("@")
+            if same_as and same_as not in windows:
+                raise CheckError(f"the {name} run takes its window from {same_as}, which is not an earlier run")
             bench_log = output / f"{name}.bench.log"
             seconds = run(simulate + [f"+test={name}", period_plusarg], bench_log, args.timeout)
-            start, end = bench_window(bench_log, name, window)
+            if same_as:
+                # a run with the schedule of an earlier one, measured over that run's window
+                bench_window(bench_log, name, None)
+                own = figures(bench_log).get("cycles")
+                other = figures(output / f"{same_as}.bench.log").get("cycles")
+                if own is None or own != other:
+                    raise CheckError(f"the {name} run lasts {own} cycles and the {same_as} run {other}, so their "
+                                     f"schedules differ")
+                start, end = windows[same_as]
+            else:
+                start, end = bench_window(bench_log, name, window)
             print(f"{CHECK}: {name} run passes on the netlist in {seconds:.0f} s, window {start} to {end} ns")
 
             saif = output / f"{name}.saif"
@@ -290,14 +305,14 @@ def main():
         table = ["# written by checks/power_ratios.py", f"Power at TT in mW, {source}.",
                  "Cells are the standard cells, the total less the SRAMs. The SRAM power rests on the SRAM's",
                  "typical Liberty view and is an estimate.", "",
-                 f"{'run':9} {'window (ns)':>12} {'sequential':>11} {'combinational':>14} {'clock':>8} {'cells':>8} "
+                 f"{'run':14} {'window (ns)':>12} {'sequential':>11} {'combinational':>14} {'clock':>8} {'cells':>8} "
                  f"{'SRAM':>8} {'total':>8} {'annotated':>10}"]
         for name, groups in results.items():
             start, end = windows[name]
-            table.append(f"{name:9} {f'{start}-{end}':>12} {groups['Sequential']:11.3f} "
+            table.append(f"{name:14} {f'{start}-{end}':>12} {groups['Sequential']:11.3f} "
                          f"{groups['Combinational']:14.3f} {groups['Clock']:8.3f} {groups['cells']:8.3f} "
                          f"{groups['Macro']:8.3f} {groups['Total']:8.3f} {shares[name]:9.1f}%")
-        table += ["", f"{'ratio':20} {'cells':>7} {'limit':>7} {'with SRAM':>10}"]
+        table += ["", f"{'ratio':26} {'cells':>7} {'limit':>7} {'with SRAM':>10}"]
         passed = True
         summary = []
         for name, groups in results.items():
@@ -309,7 +324,7 @@ def main():
             met = limit is None or ratio <= limit
             passed &= met
             limit_text = f"{limit:g}%" if limit is not None else "-"
-            table.append(f"{f'{name} / {args.reference}':20} {ratio:6.1f}% {limit_text:>7} {ratio_total:9.1f}%")
+            table.append(f"{f'{name} / {args.reference}':26} {ratio:6.1f}% {limit_text:>7} {ratio_total:9.1f}%")
             summary.append(f"{name} {ratio:.1f}% of {args.reference} (limit {limit_text}), "
                            f"{ratio_total:.1f}% with SRAM")
         report = output.parent / "power.txt"

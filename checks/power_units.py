@@ -132,19 +132,19 @@ def main():
         names = list(runs)
         lines = ["# written by checks/power_units.py", "Standard-cell power at TT in mW by unit, from the "
                  "per-instance reports of the power analysis.", ""]
-        lines.append(f"{'unit':52}" + "".join(f"{name:>10}" for name in names) +
-                     "".join(f"{name + ' %':>12}" for name in names if name != args.reference))
+        lines.append(f"{'unit':52}" + "".join(f"{name:>14}" for name in names) +
+                     "".join(f"{name + ' %':>16}" for name in names if name != args.reference))
         for unit, _ in sorted(reference.items(), key=lambda item: -item[1]):
             if unit == "SRAM":
                 continue
-            row = f"{unit:52}" + "".join(f"{totals[name][unit]:10.3f}" for name in names)
+            row = f"{unit:52}" + "".join(f"{totals[name][unit]:14.3f}" for name in names)
             for name in names:
                 if name != args.reference:
                     share = 100.0 * totals[name][unit] / reference[unit] if reference[unit] else 0.0
-                    row += f"{share:11.1f}%"
+                    row += f"{share:15.1f}%"
             lines.append(row)
-        lines.append(f"{'all standard cells':52}" + "".join(f"{cells_total[name]:10.3f}" for name in names) +
-                     "".join(f"{100.0 * cells_total[name] / cells_total[args.reference]:11.1f}%"
+        lines.append(f"{'all standard cells':52}" + "".join(f"{cells_total[name]:14.3f}" for name in names) +
+                     "".join(f"{100.0 * cells_total[name] / cells_total[args.reference]:15.1f}%"
                              for name in names if name != args.reference))
         Path(args.output).write_text("\n".join(lines) + "\n")
         print(f"{CHECK}: {len(reference)} units written to {args.output}")
