@@ -4,7 +4,7 @@ CHECK_TIMEOUT := 900
 CHECK_PERIOD_NS := 0.7407
 CHECK_TESTS := check-model check-vectors check-reset-x check-scan check-gated-flops check-slvt-cells check-power
 CHECK_FAULTS := fault-model fault-vectors fault-reset-x fault-scan-open fault-scan-shift fault-gated-flops \
-    fault-slvt-cells fault-power fault-power-units fault-handoff-arrival fault-handoff-port
+    fault-slvt-cells fault-power fault-power-window fault-power-units fault-handoff-arrival fault-handoff-port
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 export PYTHONDONTWRITEBYTECODE := 1
 
@@ -47,7 +47,7 @@ check-model:
 	@python3 checks/model_tests.py --tests model --log $(CHECK_DIR)/model/tests.log
 
 check-vectors:
-	@python3 checks/check_vectors.py --generator tb/gen_runs.py --model model --vectors tb/vectors \
+	@python3 checks/check_vectors.py --generator tb/gen_runs.py --generator tb/gen_diag.py --model model --vectors tb/vectors \
 	    --scratch $(CHECK_DIR)/vectors
 
 # four-state reset
@@ -101,7 +101,8 @@ POWER_ACTIVITY := --activity {saif} --activity-scope power_top.tb.dut --activity
 POWER_ANALYSE := openroad -no_splash -threads $(CHECK_THREADS) -exit checks/power.tcl
 
 # the check on the netlist copy in folder $(1), with its parasitics if $(2) is set
-power_check = python3 checks/power_ratios.py --runs workload=steady idle=idle partial=steady --reference workload \
+power_check = python3 checks/power_ratios.py --runs workload=steady idle=idle partial=steady \
+    partial_focus=steady@partial partial_near=steady@partial --reference workload \
     --limit idle=15 --limit partial=50 --simulate "$(call power_sim,$(1))" --activity "$(POWER_ACTIVITY)" \
     --scope power_top.tb.dut --analyse "$(POWER_ANALYSE)" --netlist $(1)/netlist.v \
     $(if $(2),--spef $(1)/netlist.spef) --top $(SYNTH_TOP) --period-ns $(CHECK_PERIOD_NS) \
@@ -119,7 +120,7 @@ check-power: $(SIM_MODELS)/primitives.v $(CHECK_LIBS) $(POWER_LEFS)
 
 # the breakdown by unit, from the per-instance reports of the power check's analysis in folder $(1)
 power_units = python3 checks/power_units.py --netlist $(1)/netlist.v $(check_cells) --clock core_clk \
-    --reference workload $(foreach run,workload idle partial,--run $(run)=$(1)/$(run).instances.txt)
+    --reference workload $(foreach run,workload idle partial partial_focus partial_near,--run $(run)=$(1)/$(run).instances.txt)
 
 # Each fault case gives a check a bad input under build/checks/faults and passes only when the check fails
 # on it with the expected reason.
@@ -141,7 +142,7 @@ fault-vectors:
 	@mkdir -p $(FAULT_DIR)/$@
 	@cp -r tb/vectors $(FAULT_DIR)/$@/
 	@perl -pi -e 's/^0/1/ if $$. == 100' $(FAULT_DIR)/$@/vectors/workload.resp
-	@python3 checks/check_vectors.py --generator tb/gen_runs.py --model model --vectors $(FAULT_DIR)/$@/vectors \
+	@python3 checks/check_vectors.py --generator tb/gen_runs.py --generator tb/gen_diag.py --model model --vectors $(FAULT_DIR)/$@/vectors \
 	    --scratch $(FAULT_DIR)/$@/scratch | tee $(FAULT_DIR)/$@.log
 	@$(call expect_failure,vectors,workload.resp differs at line 100)
 
@@ -205,13 +206,24 @@ fault-power: $(SIM_MODELS)/primitives.v $(CHECK_LIBS) $(POWER_LEFS)
 	@$(call power_check,$(FAULT_DIR)/$@) | tee $(FAULT_DIR)/$@.log
 	@$(call expect_failure,power-ratios,ends early)
 
+# a run measured over the partial run's window whose schedule is not the partial run's
+fault-power-window: $(SIM_MODELS)/primitives.v $(CHECK_LIBS) $(POWER_LEFS)
+	@rm -rf $(FAULT_DIR)/$@
+	@mkdir -p $(FAULT_DIR)/$@
+	@cp $(CHECK_NETLIST) $(FAULT_DIR)/$@/netlist.v
+	@$(call window_fault,$(call power_check,$(FAULT_DIR)/$@)) | tee $(FAULT_DIR)/$@.log
+	@$(call expect_failure,power-ratios,schedules differ)
+
+window_fault = $(subst partial_focus=steady@partial partial_near=steady@partial,gaps=steady@partial,$(subst idle=idle ,,$(subst \
+    --limit idle=15 ,,$(1))))
+
 # an instance report names a cell that the netlist lacks
 fault-power-units:
 	@rm -rf $(FAULT_DIR)/$@
 	@mkdir -p $(FAULT_DIR)/$@
 	@test -f $(POWER_DIR)/workload.instances.txt || { echo "$@: run check-power first"; exit 1; }
 	@cp $(POWER_DIR)/netlist.v $(FAULT_DIR)/$@/
-	@for run in workload idle partial; do cp $(POWER_DIR)/$$run.instances.txt $(FAULT_DIR)/$@/; done
+	@for run in workload idle partial partial_focus partial_near; do cp $(POWER_DIR)/$$run.instances.txt $(FAULT_DIR)/$@/; done
 	@echo " 1.0e-03 0.0e+00 0.0e+00 1.0e-03 no_such_cell" >>$(FAULT_DIR)/$@/idle.instances.txt
 	@$(call power_units,$(FAULT_DIR)/$@) --output $(FAULT_DIR)/$@/units.txt | tee $(FAULT_DIR)/$@.log
 	@$(call expect_failure,power-units,not in the netlist)
