@@ -117,6 +117,18 @@ one copy for each colour channel, because each copy feeds one channel's multipli
 ``S_ch / 4`` are formed from them. The reciprocal ``floor((2^22 - 1) / (Wsum / 4))`` equals ``r``, and
 ``(S_ch / 4 * r + 2^21) >> 22`` equals the result, so the scaling is exact.
 
+A pixel that is not bypassed and whose taps at distance 4 or more all have weight 0 takes the short
+reciprocal. Its weight sum comes from at most seven taps, so ``Wsum / 4`` lies between 64 and 448, and the
+reciprocal is read from a table of ``floor((2^22 - 1) / d)`` for ``d`` from 64 to 448 instead of being divided
+out. The choice is made in stage 2 from each tap's nonzero weight and its distance, which stage 1 registers
+beside the weight, and a pixel with any weight at distance 4 or more takes the divider, whatever its sum. The
+short pixel's ``Wsum / 4`` is written into the sum ring with its channel sums, and the table is read from the
+ring entering stage 12, where the reciprocal register takes the table's digits for a short pixel and the last
+divider stage's for any other. The seven divider stages before it stay gated for a short pixel, so every pixel
+keeps the latency of PASS_LATENCY. In the horizontal pass the far group is the taps at distance 4 or more, so
+a short pixel is one whose far group is skipped. The table holds the same values as the divider, so the
+results do not depend on the path.
+
 The horizontal pass takes its taps from the window. The vertical pass takes them from the line buffer, one
 tap for each slot. The taps of the far group (``GROUP_B``) have a separate partial tree, described under Clock
 gating and power. In the horizontal pass the far group is the taps at distance 4 and beyond. In the vertical
@@ -144,21 +156,23 @@ which of them hold a pixel.
      - Read
    * - field ring
      - 11
-     - bypass bit, centre CoC, tag, and the centre RGB of a bypassed pixel
+     - bypass bit, short bit, centre CoC, tag, and the centre RGB of a bypassed pixel
      - entering stage 3
-     - bypass bits at stages 3 to 12 for the wide gates, at stage 13 for the result select, and the centre
-       RGB, CoC and tag entering stage 14
+     - bypass bits at stages 3 to 12 and short bits at stages 4 to 10 for the wide gates and the sum ring's
+       gate, the short bit at stage 11 for the reciprocal's source, the bypass bit at stage 13 for the result select, and the
+       centre RGB, CoC and tag entering stage 14
    * - sum ring
      - 7
-     - the three channel sums
+     - the three channel sums, and ``Wsum / 4`` of a short pixel
      - entering stage 5
-     - entering stage 12, by the normalization's operand registers
+     - entering stage 12, by the normalization's operand registers and the reciprocal table
 
 An entry is written on the edge at which its pixel enters the stage and read on the edge at which it leaves the
 last stage that needs it, and a new pixel may take an entry on the edge at which the old one is read. The field
 ring is written entering stage 3 and read entering stage 14, 11 edges, and the sum ring is written entering
 stage 5 and read entering stage 12, 7 edges. The centre RGB is written only for a
-bypassed pixel and the channel sums only for one that is not, each under its own gate. The CoC and tag are read
+bypassed pixel, the channel sums only for one that is not and ``Wsum / 4`` only for a short pixel, each under
+its own gate. The CoC and tag are read
 into registers of stage 14, so the pass's outputs leave from registers as before. A read
 select is closed while the register that it feeds does not load, so its output holds still through a run of
 pixels that do not use it.
@@ -174,7 +188,11 @@ Per pixel, the rings leave these registers in stages 3 to 14.
    * - bypassed
      - one field ring entry with its centre RGB, the far group's skip bit, the round-and-select register and
        the CoC and tag registers of stage 14
-   * - not bypassed
+   * - short
+     - one field ring entry, one sum ring entry with ``Wsum / 4``, the skip bit, the weight and channel sums,
+       the reciprocal register of stage 12, the normalization's operand and product registers, the
+       round-and-select register and the CoC and tag registers of stage 14
+   * - other
      - one field ring entry, one sum ring entry, the skip bit, the weight and channel sums, the eight
        reciprocal stages, the normalization's operand and product registers, the round-and-select register
        and the CoC and tag registers of stage 14
@@ -313,8 +331,8 @@ registers have a synchronous reset from the reset tree.
    * - weight and channel sums in carry-save trees
      - ``dof_pass``
      - 2
-   * - reciprocal, two quotient bits a stage
-     - ``dof_reciprocal``
+   * - reciprocal, two quotient bits a stage, or the table for a short pixel
+     - ``dof_reciprocal``, ``dof_reciprocal_table``
      - 8
    * - normalization multiply, then round and select
      - ``dof_normalize``
@@ -396,12 +414,13 @@ The SRAM clock pins are not gated. They hang on early buffers of the tree (see C
 selects the edges at which a macro reads or writes.
 
 Gating by stage alone does not reach the partial-load target, because the window, the read registers and the
-reciprocal and normalization pipelines would still clock on every beat. Five gates therefore depend on the
+reciprocal and normalization pipelines would still clock on every beat. Six gates therefore depend on the
 data.
 
 1. Operand isolation. A tap's RGB operand register loads only when its weight is nonzero. A weight register
    that goes to zero loads the zero once and then holds it unclocked, so a tap without weight keeps its
-   multipliers still.
+   multipliers still. The occlusion subtractor of a tap takes the tap's CoC and the centre's CoC only while
+   the tap's coverage is nonzero, and zeros otherwise, so a tap that cannot weigh keeps it still.
 2. Far group. The far taps have a separate partial tree and registers, gated as one whenever all their weights
    are zero. In the partial-load scene no CoC reaches 13, so the horizontal far group stays gated.
 3. Centre-only bypass. A pixel whose only nonzero weight is the centre's keeps its centre RGB in the field
@@ -411,6 +430,8 @@ data.
    register stays gated.
 5. Window reach. An older window entry takes a pixel's word only while the pixel can weigh at its distance,
    as described under Window, so the words of in-focus pixels stop at the centre.
+6. Short reciprocal. A pixel with no weight at distance 4 or more reads its reciprocal from the table
+   described under Passes, and the divider's stages stay gated for it.
 
 The fields that travel with a pixel through a pass are kept in rings (see Rings), so the stage gates of
 stages 4 to 13 are gone and a pixel loads one entry of each ring that it uses.
