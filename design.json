@@ -12,6 +12,7 @@
     "rtl/dof_tap_weight.sv",
     "rtl/dof_weight_sum.sv",
     "rtl/dof_channel_sum.sv",
+    "rtl/dof_reciprocal_table.sv",
     "rtl/dof_reciprocal.sv",
     "rtl/dof_normalize.sv",
     "rtl/dof_pass.sv",

@@ -5,15 +5,15 @@ The architecture was reviewed against the requirements before design work, by wo
 and recomputing its budgets. Each fault below was shown with a failing case, and the architecture or the layout
 flow carries its fix. Rows R1 to R11 come from the review of the plan, and rows C1 to C5 from the review of the
 changes that followed. Their failing cases were worked at TAPS 15, the value planned then. Rows P1 to P4 come
-from the first layouts at TAPS 17 and their sign-off runs. Rows W1 to W5 come from the review of the pass rings
-and rows W6 and W7 from the review of the window's older entries, two changes made after RTL freeze for the
-partial-load power target, each reviewed from the requirements and the changed specification before its RTL was
-kept. A serious fault gives wrong pixels, wrong timing at
+from the first layouts at TAPS 17 and their sign-off runs. Rows W1 to W5 come from the review of the pass rings,
+rows W6 and W7 from the review of the window's older entries and rows W8 to W14 from the review of the short
+reciprocal and the isolated occlusion subtractor, three changes made after RTL freeze for the partial-load
+power target, each reviewed from the requirements and the changed specification before its RTL was kept. A serious fault gives wrong pixels, wrong timing at
 the ports or a missed target. A minor one gives an unknown value, a misleading figure or a weak rule without
 harm to the pixels.
 
 Bench runs are named by their test (workload, idle, partial, stalls, gaps, config, errors, reset, edges,
-sharp, gating). Other checks are named by what they measure.
+sharp, gating, and the power check's partial_focus and partial_near). Other checks are named by what they measure.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +220,52 @@ sharp, gating). Other checks are named by what they measure.
      - The first older entry's decision includes the centre's valid bit, and the live bits are reset, with
        their gate open in reset.
      - the four-state reset simulation (``make check-reset-x``)
+   * - W8
+     - The table is read in stage 11 from the sum ring, behind the ring's read select, whose enable is itself a
+       read of the field ring, and before the reciprocal register's source select. A model of that path alone,
+       without wires, missed the stage by 119 ps.
+     - serious
+     - None in the plan. The select of the ``Wsum / 4`` field follows the ring position and the short bit
+       only, and the layout met the path: every path into the reciprocal register had at least 29.5 ps in the
+       first layout of the change, the worst of them from the divider's last stage.
+     - the sign-off slack check
+   * - W9
+     - The subtractor's operands now wait for the tap's coverage decision and an AND, so coverage and the
+       subtraction are in series within stage 1. A model of one vertical tap without wires missed by 68 ps.
+     - serious
+     - None in the plan. The layout met both passes' paths into the occlusion distance register, the
+       horizontal ones from the window's entries with 4.9 ps, the least slack of the change.
+     - the sign-off slack check
+   * - W10
+     - An older entry whose live bit is clear keeps a stale word whose CoC may still cover at its distance, so
+       isolation on coverage alone would leave its subtractor toggling with every new centre.
+     - minor
+     - The subtractor's operands are gated by the tap's coverage after the switch-off, which includes the live
+       bit, and the plan says so.
+     - the power check's unit table (taps of the horizontal pass)
+   * - W11
+     - The ``Wsum / 4`` field, read under the sum ring's select, would feed the table on every full-path pixel
+       with an older pixel's value, or an unknown one after reset.
+     - minor
+     - The field has a read select of its own, open only for a short pixel.
+     - the four-state reset simulation and the power check's unit table
+   * - W12
+     - Two sentences defined a short pixel by the far group or left out the bypass. In the vertical pass at
+       ``wslot`` 16, CoC 32 in slots 0 to 4 and CoC 0 in slots 9 to 16 skip the far group while ``Wsum / 4``
+       reaches 576, outside the table.
+     - minor
+     - One rule for both passes, not bypassed and no weight at distance 4 or more, from registered
+       distances; the far group decides nothing.
+     - the bound checker's assertion that a short pixel's ``Wsum / 4`` is at most 448, in every bench run
+   * - W13
+     - A decision from weights that a switched-off or skipped tap still holds would give an unknown short bit
+       after reset in four-state simulation.
+     - minor
+     - The decision uses each tap's weight after the switch-off and the reach tags, which stage 1 loads on
+       every beat.
+     - the four-state reset simulation (``make check-reset-x``)
+   * - W14
+     - At TAPS 7 every pixel that is not bypassed is short, so the divider is never clocked.
+     - minor
+     - None. The block is built at TAPS 17, and the plan states the case.
+     - not covered: no run builds TAPS 7

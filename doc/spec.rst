@@ -120,14 +120,17 @@ one copy for each colour channel, because each copy feeds one channel's multipli
 A pixel that is not bypassed and whose taps at distance 4 or more all have weight 0 takes the short
 reciprocal. Its weight sum comes from at most seven taps, so ``Wsum / 4`` lies between 64 and 448, and the
 reciprocal is read from a table of ``floor((2^22 - 1) / d)`` for ``d`` from 64 to 448 instead of being divided
-out. The choice is made in stage 2 from each tap's nonzero weight and its distance, which stage 1 registers
-beside the weight, and a pixel with any weight at distance 4 or more takes the divider, whatever its sum. The
+out. The choice is made in stage 2 from each tap's weight, zero for a tap that is switched off or skipped, and
+from its distance, which stage 1 registers beside the weight, and a pixel with any weight at distance 4 or
+more takes the divider, whatever its sum. The
 short pixel's ``Wsum / 4`` is written into the sum ring with its channel sums, and the table is read from the
 ring entering stage 12, where the reciprocal register takes the table's digits for a short pixel and the last
 divider stage's for any other. The seven divider stages before it stay gated for a short pixel, so every pixel
-keeps the latency of PASS_LATENCY. In the horizontal pass the far group is the taps at distance 4 or more, so
-a short pixel is one whose far group is skipped. The table holds the same values as the divider, so the
-results do not depend on the path.
+keeps the latency of PASS_LATENCY. The rule is the same in both passes. In the horizontal pass the far group
+is exactly the taps at distance 4 or more, but in the vertical pass it is a fixed set of slots, whose
+distances change from row to row, so the far group's skip bit does not decide it. At TAPS 7 no tap lies at
+distance 4, every pixel that is not bypassed is short, and the divider's stages are never clocked. The table
+holds the same values as the divider, so the results do not depend on the path.
 
 The horizontal pass takes its taps from the window. The vertical pass takes them from the line buffer, one
 tap for each slot. The taps of the far group (``GROUP_B``) have a separate partial tree, described under Clock
@@ -167,7 +170,8 @@ which of them hold a pixel.
      - entering stage 5
      - entering stage 12, by the normalization's operand registers and the reciprocal table
 
-An entry is written on the edge at which its pixel enters the stage and read on the edge at which it leaves the
+The ``Wsum / 4`` field has a read select of its own, open only for a short pixel, so the table's input
+holds still while other pixels pass. An entry is written on the edge at which its pixel enters the stage and read on the edge at which it leaves the
 last stage that needs it, and a new pixel may take an entry on the edge at which the old one is read. The field
 ring is written entering stage 3 and read entering stage 14, 11 edges, and the sum ring is written entering
 stage 5 and read entering stage 12, 7 edges. The centre RGB is written only for a
@@ -420,7 +424,9 @@ data.
 1. Operand isolation. A tap's RGB operand register loads only when its weight is nonzero. A weight register
    that goes to zero loads the zero once and then holds it unclocked, so a tap without weight keeps its
    multipliers still. The occlusion subtractor of a tap takes the tap's CoC and the centre's CoC only while
-   the tap's coverage is nonzero, and zeros otherwise, so a tap that cannot weigh keeps it still.
+   the tap is switched on and its coverage is nonzero, and zeros otherwise, so a tap that cannot weigh
+   keeps it still. An older window entry whose live bit is clear therefore holds its subtractor still,
+   although its stale word may still cover.
 2. Far group. The far taps have a separate partial tree and registers, gated as one whenever all their weights
    are zero. In the partial-load scene no CoC reaches 13, so the horizontal far group stays gated.
 3. Centre-only bypass. A pixel whose only nonzero weight is the centre's keeps its centre RGB in the field
@@ -430,8 +436,8 @@ data.
    register stays gated.
 5. Window reach. An older window entry takes a pixel's word only while the pixel can weigh at its distance,
    as described under Window, so the words of in-focus pixels stop at the centre.
-6. Short reciprocal. A pixel with no weight at distance 4 or more reads its reciprocal from the table
-   described under Passes, and the divider's stages stay gated for it.
+6. Short reciprocal. A pixel that is not bypassed and has no weight at distance 4 or more reads its
+   reciprocal from the table described under Passes, and the divider's stages stay gated for it.
 
 The fields that travel with a pixel through a pass are kept in rings (see Rings), so the stage gates of
 stages 4 to 13 are gone and a pixel loads one entry of each ring that it uses.
@@ -727,6 +733,11 @@ About 540 ps is some 18 FO4 delays at SS, where an INVx1 with a fan-out of four 
 reciprocal stages give about 4.3 ns, within the 3.6 to 4.5 ns that the reciprocal needs. A clock gate's enable
 has less time, since the gate's setup is about 60 ps and the gate's clock arrives ahead of its leaves by the
 insertion delay of its sub-tree. The registered ``advance`` reaches each gate's enable within one cycle.
+
+Two paths of the short reciprocal and the isolated subtractor are in series within a stage: in stage 1 the
+tap's coverage decision comes before its occlusion subtractor, and entering stage 12 the ``Wsum / 4`` read
+of the sum ring comes before the table and the reciprocal register's source select. The layout is held to
+both by the sign-off timing, and their slack is recorded with the layout.
 
 Clock tree
 ~~~~~~~~~~

@@ -80,6 +80,7 @@ module dof_pass #(
 
   // stages 1 and 2: taps
   logic [TAPS-1:0] center_held;
+  logic [TAPS-1:0] far;
   logic [TAPS-1:0] nonzero;
   logic [3*TAPS-1:0] coverage;
   logic [15*TAPS-1:0] occlusion;
@@ -100,6 +101,7 @@ module dof_pass #(
       .center_coc    (center_coc),
       .ramp          (ramp),
       .center_held   (center_held[i]),
+      .far_held      (far[i]),
       .nonzero       (nonzero[i]),
       .coverage_out  (coverage[3*i +: 3]),
       .occlusion_out (occlusion[15*i +: 15]),
@@ -107,12 +109,14 @@ module dof_pass #(
     );
   end
 
-  // stage 2: centre-only and far-group detection
+  // stage 2: centre-only, short and far-group detection
   logic bypass_next;
+  logic short_next;
   logic skip_next;
   logic [TAPS-1:0] center_second;
 
   assign bypass_next = ~|(nonzero & ~center_held);
+  assign short_next = ~bypass_next & ~|(nonzero & far);
   assign skip_next = ~|(nonzero & GROUP_B);
 
   always_ff @(posedge stage_clk[2]) begin
@@ -155,6 +159,7 @@ module dof_pass #(
   logic [7:0] coc_second;
   logic [TAG_W-1:0] tag_second;
   logic bypass_second;
+  logic short_second;
 
   always_ff @(posedge stage_clk[1]) begin
     coc_first <= center_coc;
@@ -165,6 +170,7 @@ module dof_pass #(
     coc_second <= coc_first;
     tag_second <= tag_first;
     bypass_second <= bypass_next;
+    short_second <= short_next;
   end
 
   // Ring positions. Both rings advance one place on every edge with advance, so that a pixel keeps its entry
@@ -200,7 +206,7 @@ module dof_pass #(
 
   // Field ring, written as the pixel enters stage 3. The centre RGB of a bypassed pixel goes into an entry of
   // its own, so the narrow path costs one write a pixel.
-  localparam int FIELD_W = 1 + 8 + TAG_W;
+  localparam int FIELD_W = 2 + 8 + TAG_W;
 
   logic [FIELD_DEPTH-1:0] field_write;
   logic [FIELD_DEPTH-1:0][FIELD_W-1:0] field;
@@ -227,7 +233,7 @@ module dof_pass #(
     );
 
     always_ff @(posedge field_clk) begin
-      field[e] <= {bypass_second, coc_second, tag_second};
+      field[e] <= {bypass_second, short_second, coc_second, tag_second};
     end
 
     always_ff @(posedge narrow_clk) begin
@@ -247,16 +253,19 @@ module dof_pass #(
   endfunction
 
   logic [PRODUCT_STAGE:2] bypass;
+  logic [PRODUCT_STAGE:2] short;
   logic [FIELD_W-1:0] field_out;
   logic [29:0] narrow_out;
 
   assign bypass[2] = bypass_second;
+  assign short[2] = short_second;
 
   for (genvar n = 3; n <= PRODUCT_STAGE; n++) begin : g_bypass
     logic [FIELD_W-1:0] field_here;
 
     assign field_here = field_read(field_entry(field_position, n), field);
     assign bypass[n] = field_here[FIELD_W-1];
+    assign short[n] = field_here[FIELD_W-2];
   end
 
   // the CoC and tag leave the pass from a register, as the line buffer's first stage has no time for the select
@@ -280,11 +289,19 @@ module dof_pass #(
   assign out_coc = field_out[TAG_W +: 8];
   assign out_tag = field_out[TAG_W-1:0];
 
-  // wide path gates, closed for a bypassed pixel
+  // wide path gates, closed for a bypassed pixel, and the divider's for a short one
   for (genvar n = 3; n <= PRODUCT_STAGE; n++) begin : g_wide
+    logic wide_enable;
+
+    if (n >= RECIP_FIRST && n < PRODUCT_STAGE - 1) begin : g_divider
+      assign wide_enable = load[n] & ~bypass[n-1] & ~short[n-1];
+    end else begin : g_all
+      assign wide_enable = load[n] & ~bypass[n-1];
+    end
+
     dof_clock_gate u_wide_gate (
       .clk     (unit_clk),
-      .enable  (load[n] & ~bypass[n-1]),
+      .enable  (wide_enable),
       .scan_en (scan_en),
       .gclk    (wide_clk[n])
     );
@@ -355,16 +372,19 @@ module dof_pass #(
     );
   end
 
-  // stages 5 to 12: reciprocal
+  // stages 5 to 12: reciprocal, divided out or read from the table
   logic [71:0] reciprocal;
+  logic [8:0] carried_divisor;
 
   dof_reciprocal #(
     .DIVISOR_W (WEIGHT_SUM_W),
     .COPIES    (3)
   ) u_reciprocal (
-    .stage_clk (wide_clk[PRODUCT_STAGE-1:RECIP_FIRST]),
-    .divisor   (weight_sum),
-    .quotient  (reciprocal)
+    .stage_clk     (wide_clk[PRODUCT_STAGE-1:RECIP_FIRST]),
+    .divisor       (weight_sum),
+    .use_table     (short[PRODUCT_STAGE-2]),
+    .table_divisor (carried_divisor),
+    .quotient      (reciprocal)
   );
 
   // Sum ring. The channel sums wait beside the reciprocal in one entry, written entering stage 5 and read
@@ -373,9 +393,12 @@ module dof_pass #(
   logic [SUM_DEPTH-1:0] sum_select;
   logic [SUM_DEPTH-1:0][3*SUM_W-1:0] held_sum;
   logic [3*SUM_W-1:0] carried_sum;
+  logic [SUM_DEPTH-1:0] divisor_select;
+  logic [SUM_DEPTH-1:0][8:0] held_divisor;
 
   assign sum_write = sum_entry(sum_position, RECIP_FIRST - 1);
   assign sum_select = sum_entry(sum_position, PRODUCT_STAGE - 2) & {SUM_DEPTH{valid[PRODUCT_STAGE-2] & ~bypass[PRODUCT_STAGE-2]}};
+  assign divisor_select = sum_entry(sum_position, PRODUCT_STAGE - 2) & {SUM_DEPTH{valid[PRODUCT_STAGE-2] & short[PRODUCT_STAGE-2]}};
 
   for (genvar e = 0; e < SUM_DEPTH; e++) begin : g_sum_entry
     logic sum_clk;
@@ -390,12 +413,28 @@ module dof_pass #(
     always_ff @(posedge sum_clk) begin
       held_sum[e] <= channel_sum;
     end
+
+    // a short pixel's divisor, which is below 2^9
+    logic divisor_clk;
+
+    dof_clock_gate u_divisor_gate (
+      .clk     (unit_clk),
+      .enable  (load[RECIP_FIRST] & short[RECIP_FIRST-1] & sum_write[e]),
+      .scan_en (scan_en),
+      .gclk    (divisor_clk)
+    );
+
+    always_ff @(posedge divisor_clk) begin
+      held_divisor[e] <= weight_sum[8:0];
+    end
   end
 
   always_comb begin
     carried_sum = '0;
+    carried_divisor = '0;
     for (int e = 0; e < SUM_DEPTH; e++) begin
       carried_sum = carried_sum | ({3*SUM_W{sum_select[e]}} & held_sum[e]);
+      carried_divisor = carried_divisor | ({9{divisor_select[e]}} & held_divisor[e]);
     end
   end
 

@@ -4,6 +4,8 @@ module dof_reciprocal #(
 ) (
   input  logic [7:0] stage_clk,
   input  logic [DIVISOR_W-1:0] divisor,
+  input  logic use_table,
+  input  logic [8:0] table_divisor,
   output logic [COPIES*24-1:0] quotient
 );
 
@@ -22,6 +24,14 @@ module dof_reciprocal #(
     end
     return {1'b1, trial[DIVISOR_W-1:0]};
   endfunction
+
+  // short pixels, whose divisor is at most 448
+  logic [23:0] table_selects;
+
+  dof_reciprocal_table u_table (
+    .divisor (table_divisor),
+    .selects (table_selects)
+  );
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     logic [DIVISOR_W-1:0] remainder_in;
@@ -75,8 +85,9 @@ module dof_reciprocal #(
         assign selects[3*k +: 3] = {digit == 2'd3, digit == 2'd2, digit == 2'd1};
       end
 
+      // the divider's stages hold an older pixel's bits while a short pixel passes
       always_ff @(posedge stage_clk[s]) begin
-        quotient <= {COPIES{selects}};
+        quotient <= {COPIES{use_table ? table_selects : selects}};
       end
     end
   end

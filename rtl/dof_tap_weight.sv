@@ -12,6 +12,7 @@ module dof_tap_weight (
   input  logic [7:0] center_coc,
   input  logic [3:0] ramp,
   output logic center_held,
+  output logic far_held,
   output logic nonzero,
   output logic [2:0] coverage_out,
   output logic [14:0] occlusion_out,
@@ -39,11 +40,18 @@ module dof_tap_weight (
 
   assign coverage_next = center ? 3'd4 : (tap_off ? 3'd0 : coverage);
 
-  // occlusion distance, cc - ct or zero
+  // Occlusion distance, cc - ct or zero. The subtractor takes zeros while the tap has no coverage, since its
+  // result is then never loaded.
+  logic can_weigh;
+  logic [7:0] tap_operand;
+  logic [7:0] center_operand;
   logic [8:0] difference;
   logic [7:0] behind;
 
-  assign difference = {center_coc[7], center_coc} - {coc[7], coc};
+  assign can_weigh = coverage_next != 3'd0;
+  assign tap_operand = {8{can_weigh}} & coc;
+  assign center_operand = {8{can_weigh}} & center_coc;
+  assign difference = {center_operand[7], center_operand} - {tap_operand[7], tap_operand};
   assign behind = (difference[8] || center) ? 8'd0 : difference[7:0];
 
   // stage 1 registers, and RGB and ramp only for a tap that can have weight
@@ -54,7 +62,7 @@ module dof_tap_weight (
   logic [7:0] behind_held;
   logic [3:0] ramp_held;
 
-  assign rgb_enable = first_load & (coverage_next != 3'd0);
+  assign rgb_enable = first_load & can_weigh;
 
   dof_clock_gate u_rgb_gate (
     .clk     (clk),
@@ -66,6 +74,7 @@ module dof_tap_weight (
   always_ff @(posedge first_clk) begin
     coverage_held <= coverage_next;
     center_held <= center;
+    far_held <= distance > 4'd3;
   end
 
   // each tap keeps its own ramp copy, since one register would drive the multipliers of every tap
