@@ -2,9 +2,10 @@ CHECK_DIR := build/checks
 CHECK_THREADS := 4
 CHECK_TIMEOUT := 900
 CHECK_PERIOD_NS := 0.7407
-CHECK_TESTS := check-model check-vectors check-reset-x check-scan check-gated-flops check-slvt-cells check-power
+CHECK_TESTS := check-model check-vectors check-bound check-reset-x check-scan check-gated-flops check-slvt-cells check-power
 CHECK_FAULTS := fault-model fault-vectors fault-reset-x fault-scan-open fault-scan-shift fault-gated-flops \
-    fault-slvt-cells fault-power fault-power-window fault-power-units fault-handoff-arrival fault-handoff-port
+    fault-slvt-cells fault-bound-shadow-reset fault-bound-ramp-gate fault-bound-load \
+    fault-bound-sum-gate fault-bound-bypass fault-bound-short fault-bound-isolation fault-power fault-power-window fault-power-units fault-handoff-arrival fault-handoff-port
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 export PYTHONDONTWRITEBYTECODE := 1
 
@@ -16,6 +17,8 @@ CHECK_NETLIST = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(SYNTH_NETLI
 CHECK_SPEF = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_SPEF))
 CHECK_LIBS = $(KIT_LIBS_TT) $(KIT_SRAM_LIB)
 check_cells = $(addprefix --lib ,$(CHECK_LIBS)) --macro fakeram_256x64 --top $(SYNTH_TOP)
+
+comma := ,
 
 # simulator
 SIM := timeout $(CHECK_TIMEOUT) poppy sim --threads $(CHECK_THREADS)
@@ -49,6 +52,16 @@ check-model:
 check-vectors:
 	@python3 checks/check_vectors.py --generator tb/gen_runs.py --generator tb/gen_diag.py --model model --vectors tb/vectors \
 	    --scratch $(CHECK_DIR)/vectors
+
+# every bench run with the checker bound into the design's units, also the power check's two diagnostic runs
+BOUND_DIR := $(CHECK_DIR)/bound
+bound_check = python3 checks/bound_checks.py --design design.json --checker tb/luverne_dof_checks.sv \
+    --simulate "$(SIM)" --models "-v sim/fakeram_256x64.v -v $(KIT_SOURCE)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+    --run +test=partial_focus --run +test=partial_near --period-ns $(CHECK_PERIOD_NS) --output $(1) $(2)
+
+check-bound:
+	@rm -rf $(BOUND_DIR)
+	@$(call bound_check,$(BOUND_DIR))
 
 # four-state reset
 RESET_X_DIR := $(CHECK_DIR)/reset_x
@@ -205,6 +218,40 @@ fault-power: $(SIM_MODELS)/primitives.v $(CHECK_LIBS) $(POWER_LEFS)
 	@head -n -100 $(CHECK_NETLIST) >$(FAULT_DIR)/$@/netlist.v
 	@$(call power_check,$(FAULT_DIR)/$@) | tee $(FAULT_DIR)/$@.log
 	@$(call expect_failure,power-ratios,ends early)
+
+# Each bound-checker fault plants one change in a copy of the RTL that no output of the bench shows.
+bound_fault = rm -rf $(FAULT_DIR)/$@ && mkdir -p $(FAULT_DIR)/$@/rtl && cp rtl/*.sv $(FAULT_DIR)/$@/rtl/ \
+    && perl -0pi -e '$$n += ($(2)); END { exit !$$n }' $(FAULT_DIR)/$@/rtl/$(1) \
+    && { $(call bound_check,$(FAULT_DIR)/$@/runs,--rtl $(FAULT_DIR)/$@/rtl) | tee $(FAULT_DIR)/$@.log; } \
+    ; $(call expect_failure,bound-checks,luverne_dof_checks.sv:)
+
+# the decoder's shadow ramp loses its reset value
+fault-bound-shadow-reset:
+	@$(call bound_fault,dof_decode.sv,s/shadow_ramp(\s+)<= 4.d0;/shadow_ramp$$1<= in_data[25:22];/)
+
+# the window's ramp gate is open whenever reset is not
+fault-bound-ramp-gate:
+	@$(call bound_fault,dof_hwindow.sv,s/entry_sof\[RADIUS-1\]\x29 \| ~rst_n/entry_sof[RADIUS-1]\x29 | rst_n/)
+
+# stage 7 of a pass loads with no pixel
+fault-bound-load:
+	@$(call bound_fault,dof_pass.sv,s/\{valid\[PASS_LATENCY-1:1\]$(comma) in_valid\}/{valid[PASS_LATENCY-1:8]$(comma) 1\x27b1$(comma) valid[6:1]$(comma) in_valid}/)
+
+# a bypassed pixel writes one sum ring entry
+fault-bound-sum-gate:
+	@$(call bound_fault,dof_pass.sv,s/load\[RECIP_FIRST\] & ~bypass\[RECIP_FIRST-1\] & sum_write\[e\]/load[RECIP_FIRST] & (e == 1 ? 1\x27b1 : ~bypass[RECIP_FIRST-1]) & sum_write[e]/)
+
+# no pixel takes the centre-only bypass
+fault-bound-bypass:
+	@$(call bound_fault,dof_pass.sv,s/bypass_second <= bypass_next;/bypass_second <= 1\x27b0;/)
+
+# no pixel takes the short reciprocal
+fault-bound-short:
+	@$(call bound_fault,dof_pass.sv,s/assign short_next = ~bypass_next & /assign short_next = 1\x27b0 & /)
+
+# the occlusion subtractor takes the tap's CoC whether or not the tap can weigh
+fault-bound-isolation:
+	@$(call bound_fault,dof_tap_weight.sv,s/assign tap_operand = \{8\{can_weigh\}\} & coc;/assign tap_operand = coc;/)
 
 # a run measured over the partial run's window whose schedule is not the partial run's
 fault-power-window: $(SIM_MODELS)/primitives.v $(CHECK_LIBS) $(POWER_LEFS)
