@@ -105,6 +105,8 @@ check-gated-flops check-slvt-cells: check-%: $(CHECK_LIBS)
 
 # power ratios on the bench's activity
 POWER_DIR := $(CHECK_DIR)/power
+# the analysis of five runs took about 8 minutes on an idle machine
+POWER_TIMEOUT := 1800
 POWER_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)
 # The power runs start every flop at 0. From an unknown start the netlist gives unknown output data in the
 # workload run, since unknown values in masked registers pass through the gates pessimistically.
@@ -120,7 +122,7 @@ power_check = python3 checks/power_ratios.py --runs workload=steady idle=idle pa
     --scope power_top.tb.dut --analyse "$(POWER_ANALYSE)" --netlist $(1)/netlist.v \
     $(if $(2),--spef $(1)/netlist.spef) --top $(SYNTH_TOP) --period-ns $(CHECK_PERIOD_NS) \
     $(addprefix --lef ,$(POWER_LEFS)) $(addprefix --lib ,$(CHECK_LIBS)) --sdc constraints/luverne_dof_func.sdc \
-    --timeout $(CHECK_TIMEOUT) --output $(1)
+    --timeout $(POWER_TIMEOUT) --output $(1)
 
 check-power: $(SIM_MODELS)/primitives.v $(CHECK_LIBS) $(POWER_LEFS)
 	@rm -rf $(POWER_DIR) $(CHECK_DIR)/power.txt
