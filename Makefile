@@ -65,7 +65,7 @@ $(HANDOFF_DIR)/$(PNR_TOP)_%.spef: $(PNR_DIR)/final.odb
 	cp $(PNR_DIR)/final/$(PNR_TOP).spef $@
 
 # tables of the integration notes from the built layout and the last sign-off run, named by INTEGRATION_RUN
-INTEGRATION_RUN ?= full8
+INTEGRATION_RUN ?= full10
 
 .PHONY: integration-tables
 

@@ -1,8 +1,8 @@
 Luverne-DOF power note
 ======================
 
-Power is measured at TT on the routed netlist of layout L8 with its extracted parasitics, from the activity of
-three testbench runs, by ``make check-power`` (run ``full8``). Standard-cell power is the total less the SRAMs.
+Power is measured at TT on the routed netlist of layout L9 with its extracted parasitics, from the activity of
+three testbench runs and two diagnostic runs, by ``make check-power`` (run ``full10``). Standard-cell power is the total less the SRAMs.
 The SRAM power rests on the SRAM's typical Liberty view, which charges 1.345 pJ on every clock edge whatever its
 enables do, and is an estimate.
 
@@ -20,34 +20,51 @@ enables do, and is an estimate.
      - Total (mW)
    * - workload
      - 1565 to 6077
-     - 18.24
-     - 18.72
-     - 10.93
-     - 47.88
+     - 17.72
+     - 19.16
+     - 9.97
+     - 46.85
      - 63.93
-     - 111.81
+     - 110.78
    * - idle
      - 958 to 15757
      - 0.24
-     - 0.12
-     - 1.20
-     - 1.56
+     - 0.11
+     - 1.08
+     - 1.44
      - 63.93
-     - 65.49
+     - 65.37
    * - partial
      - 1565 to 6077
-     - 9.89
-     - 9.70
-     - 7.31
-     - 26.90
+     - 9.18
+     - 9.73
+     - 6.40
+     - 25.31
      - 63.93
-     - 90.83
+     - 89.24
+   * - partial_focus
+     - 1565 to 6077
+     - 4.67
+     - 4.15
+     - 4.69
+     - 13.50
+     - 63.93
+     - 77.43
+   * - partial_near
+     - 1565 to 6077
+     - 12.68
+     - 14.34
+     - 7.70
+     - 34.72
+     - 63.93
+     - 98.65
 
 The workload run is the full load: every pixel out of focus with CoC spread over the whole range, random RGB,
 rows back to back and the sink always ready. The idle window is 20,000 cycles with ``s_axis_tvalid`` low after
 a drained frame. The partial-load scene has a band of in-focus pixels over half of each row and the rest at
 abs(CoC) of 12 quarter pixels or less. The windows are those the bench prints, while input and output both
-stream.
+stream. The diagnostic runs ``partial_focus`` and ``partial_near`` hold only the partial scene's in-focus kind
+of row and only its small-blur kind, with the partial run's schedule, and are measured over its window.
 
 .. list-table::
    :header-rows: 1
@@ -58,20 +75,29 @@ stream.
      - Limit
      - With SRAM power
    * - idle to full load
-     - 3.3%
+     - 3.1%
      - 15%
-     - 58.6%
+     - 59.0%
    * - partial load to full load
-     - 56.2%
+     - 54.0%
      - 50%
-     - 81.2%
-   * - full load
-     - 100% (47.9 mW)
+     - 80.6%
+   * - in-focus rows to full load
+     - 28.8%
      - n/a
-     - 100% (111.8 mW)
+     - 69.9%
+   * - small-blur rows to full load
+     - 74.1%
+     - n/a
+     - 89.1%
+   * - full load
+     - 100% (46.8 mW)
+     - n/a
+     - 100% (110.8 mW)
 
 The idle ratio is met. The partial-load ratio is not and stands in the pending list. Layout L7, before the
-pass rings and the window's reach gating, gave 60.7% (49.2 and 29.9 mW, run ``full7``).
+pass rings and the window's reach gating, gave 60.7% (49.2 and 29.9 mW, run ``full7``), and layout L8, before
+the short reciprocal, 56.2% (47.9 and 26.9 mW, run ``full8``).
 
 Where the partial load goes
 ---------------------------
@@ -79,96 +105,121 @@ Where the partial load goes
 ``make check-power`` also writes ``build/checks/power_units.txt``, the standard-cell power of each unit from
 the analysis's per-instance reports: registers and clock gates by their names, clock-tree buffers under the
 gate above them, and the other cells, which synthesis left without a unit in their names, under the first
-register they feed. Grouped from that table for layouts L7 (run ``full7``) and L8 (run ``full8``), in mW:
+register they feed. Grouped from that table for layout L9 (run ``full10``), in mW. Every run has the same
+8,192 pixels in its window, so each column is also what a pixel of that kind costs against a full-load pixel.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 14 14 14 14
+   :widths: 32 11 11 11 11 12 12
 
    * - Part
-     - L7 workload
-     - L7 partial
-     - L8 workload
-     - L8 partial
-   * - taps of both passes
-     - 9.59
-     - 3.85
-     - 11.09
-     - 4.42
+     - Workload
+     - Partial
+     - In focus
+     - Small blur
+     - In focus / workload
+     - Small blur / workload
+   * - taps
+     - 10.25
+     - 3.72
+     - 1.41
+     - 5.87
+     - 14%
+     - 57%
    * - channel and weight sums
-     - 8.02
-     - 3.03
-     - 7.82
-     - 2.97
-   * - reciprocal pipelines
-     - 4.94
-     - 2.62
-     - 2.37
-     - 1.26
+     - 7.90
+     - 2.98
+     - 0.36
+     - 5.40
+     - 5%
+     - 68%
+   * - reciprocals
+     - 2.59
+     - 0.81
+     - 0.05
+     - 1.05
+     - 2%
+     - 41%
    * - normalization
-     - 4.59
-     - 2.56
-     - 5.15
-     - 2.92
+     - 5.25
+     - 2.97
+     - 0.36
+     - 5.20
+     - 7%
+     - 99%
    * - stage registers, rings and wide gates
-     - 1.83
-     - 2.55
-     - 2.29
-     - 1.81
-   * - their clock trees
-     - 4.35
-     - 3.23
-     - 2.71
-     - 1.78
-   * - window entries
-     - 2.51
-     - 2.32
-     - 2.20
-     - 1.58
-   * - their clock tree
-     - 1.19
-     - 1.19
-     - 0.98
-     - 0.78
-   * - line-buffer reads and their tree
-     - 3.31
-     - 1.75
-     - 3.60
-     - 1.94
-   * - trees under the tap gates
-     - 2.26
-     - 0.75
+     - 2.52
+     - 1.93
+     - 1.37
+     - 2.44
+     - 54%
+     - 97%
+   * - stage registers' clock trees
+     - 3.03
+     - 1.60
+     - 0.71
      - 2.36
-     - 0.77
+     - 23%
+     - 78%
+   * - window entries
+     - 2.02
+     - 1.44
+     - 1.23
+     - 1.66
+     - 61%
+     - 82%
+   * - window entries' clock tree
+     - 0.85
+     - 0.63
+     - 0.57
+     - 0.69
+     - 67%
+     - 81%
+   * - line-buffer reads and their tree
+     - 3.34
+     - 1.80
+     - 0.72
+     - 1.91
+     - 22%
+     - 57%
+   * - taps' clock trees
+     - 2.03
+     - 0.65
+     - 0.22
+     - 1.08
+     - 11%
+     - 53%
    * - clock root and the unit gates' trees
-     - 2.14
-     - 2.14
-     - 2.46
-     - 2.46
-   * - the rest (slices, decoder, CoC unit, line-buffer control and their trees)
-     - 3.44
-     - 2.84
-     - 3.54
-     - 2.95
+     - 2.11
+     - 2.11
+     - 2.11
+     - 2.11
+     - 100%
+     - 100%
+   * - the rest
+     - 3.32
+     - 3.06
+     - 2.88
+     - 3.26
+     - 87%
+     - 98%
    * - all units
-     - 48.19
-     - 28.84
-     - 46.58
-     - 25.64
+     - 45.20
+     - 23.71
+     - 11.98
+     - 33.04
+     - 27%
+     - 73%
 
-In L7 a pixel that took the centre-only bypass clocked a 30-bit narrow path through every stage of both
-passes, so the stage registers drew more in the partial run than at full load, and the window's 17 entries
-copied every word on every beat. In L8 the fields that travel with a pixel sit in two rings per pass, written
-once and read where they are needed, and an older window entry copies a word only while the pixel can still
-weigh there. The stage registers and their trees fell from 5.8 to 3.6 mW in the partial run, the reciprocals
-halved at both loads, and the window and its tree fell from 3.5 to 2.4 mW in the partial run. The rings' read
-selects cost the normalization 0.4 to 0.6 mW, and the layout's timing repair of the window-to-tap paths
-added 1.5 mW to the taps at full load and 0.6 mW in the partial run.
-
-The parts that follow the beats and not the scene, the clock root, the unit gates' trees, the rings, the
-window's centre half, the line buffer's control, the slices, the decoder and the CoC unit, still draw about as
-much at both loads, and half of the partial scene's pixels need the whole pass, so the parts that follow the
-scene stay at 33% to 57% of their full-load power. With those two groups as they are, the ratio can reach 50%
-only if the first falls to a quarter of its present power, which takes a change of the pipeline's structure
-beyond the three attempts recorded in ``runs/power_partial.rst``, such as a short path for pixels of small blur
-beside the full one.
+An in-focus pixel takes the centre-only bypass and costs 29% of a full-load pixel, nearly all of it in the
+parts that follow the beats: the clock root and the unit gates' trees, the window's newer entries, which shift
+every word to the centre, the stage and ring registers, the line buffer's control, the slices, the decoder and
+the CoC unit. A small-blur pixel reaches at most three taps each side and costs 74%. It reads its reciprocal
+from the table (the Luverne-DOF specification, section Passes), but the normalization, the stage registers and
+their trees cost it as much as a full-load pixel, and the taps and sums about 60% and 70%, since every tap's
+compares follow the window and the vertical pass's near taps fall into both of its trees. The partial run is
+about half of each. The short reciprocal and the isolated occlusion subtractor took the ratio from 56.2% (L8)
+to 54.0%, and the steps before them, the pass rings and the window's reach gating, from 60.7% (L7). Each step
+and its unit table is recorded in ``runs/power_partial.rst``. Meeting 50% would take about 1.9 mW more off the
+partial run at an unchanged full load, which needs a cheaper normalization for small weight sums or a window
+whose newer entries do not shift every word, changes of the pipeline's structure that were not made.

@@ -224,3 +224,44 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,203
+   * - diag8
+     - ``make check-power`` on L8 with the diagnostic runs ``partial_focus`` and ``partial_near``: 29.5% and
+       78.2% of full load, partial 56.2% (``power_partial.rst``)
+     - power check
+     - +11.9
+     - 0
+     - +12.0
+     - n/a
+     - n/a
+     - 23,203
+   * - pa4
+     - attempt 4, short reciprocal and isolated occlusion subtractor, with L8's flow: partial 54.1%; hold
+       buffers from the routed repair on the line buffer's SRAM paths (``power_partial.rst``)
+     - GDS
+     - -41.5
+     - -126.8
+     - +11.1
+     - n/a
+     - 0 router
+     - n/a
+   * - L9
+     - the RTL of pa4; the ECO stage charges removed hold buffers per hold endpoint, looks again after the routed
+       repair and moves a port register beyond 30 ps to a nearer leaf
+     - GDS
+     - +2.0
+     - 0
+     - +11.1
+     - n/a
+     - 0 router
+     - 23,330
+   * - full10
+     - whole sign-off on L9 with ``--record``: SIGNOFF PASS, 28 checks; port skew 32.2 ps, IR 1.74% and 1.91%,
+       worst slew 299 ps; partial-load power 54.0%, idle 3.1%; mutants 27 of 30 and 17 of 20
+     - sign-off
+     - +8.0
+     - 0
+     - +10.4
+     - n/a
+     - 0 deck markers
+     - 23,330
+

@@ -8,7 +8,8 @@ partial run, because a bypassed pixel clocked its 30-bit narrow path through eve
 window's entries, the trees under the stage gates, the clock root and the unit gates' trees followed the beats,
 not the scene. Three attempts were allowed, each aimed at what the table showed, each measured with
 ``make check-power`` on a routed layout and each reviewed before its RTL was kept (rows W1 to W7 of the
-Luverne-DOF design review).
+Luverne-DOF design review). A fourth, after release 1.0, began by measuring each kind of pixel of the partial
+scene on its own (rows W8 to W14).
 
 Runs ``pa1b`` and ``pa1c`` are commits ``c68b77e`` and ``c7150a9``. Every layout below was built from synthesis
 to the final stage with the same flow and settings as L7, and each figure is the power check's on its routed
@@ -151,10 +152,316 @@ but it moved the ratio by 0.2 points, lengthened the clock insertion by about 41
 clock lead to 90 to 150 ps. It was not kept. Its flow change is ``runs/pa3b_clock_tree.patch``, which
 ``git apply`` puts onto commit ``c68b77e``, the RTL of ``pa1b``.
 
+Attempt 4, a short reciprocal for small-blur pixels
+---------------------------------------------------
+
+Measure first
+~~~~~~~~~~~~~
+
+Two diagnostic runs were added beside the fixed scenes, with the partial run's schedule: ``partial_focus``, in
+which every row is of the partial scene's in-focus kind, and ``partial_near``, in which every pixel has
+abs(CoC) of 12 quarter pixels or less (``tb/gen_diag.py``). ``make check-power`` measures both over the partial
+run's window. On layout L8 (run ``diag8``, the power check with both runs on the routed netlist of ``full8``) an
+in-focus pixel cost 29.5% of a full-load pixel and a small-blur pixel 78.2%, and the partial run, half of each,
+56.2%. Every run has the same 8,192 pixels, so the columns below are also the cost of one pixel of each kind,
+in mW at 1.35 Gpixel/s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 12 12 12 16
+
+   * - Part
+     - Workload
+     - Partial
+     - In focus
+     - Small blur
+     - Small blur / workload
+   * - taps
+     - 11.09
+     - 4.42
+     - 1.87
+     - 6.79
+     - 61%
+   * - channel and weight sums
+     - 7.81
+     - 2.97
+     - 0.40
+     - 5.33
+     - 68%
+   * - reciprocals
+     - 2.37
+     - 1.26
+     - 0.01
+     - 2.34
+     - 99%
+   * - normalization
+     - 5.15
+     - 2.92
+     - 0.36
+     - 5.11
+     - 99%
+   * - stage registers, rings and wide gates
+     - 2.31
+     - 1.82
+     - 1.34
+     - 2.24
+     - 97%
+   * - stage registers' clock trees
+     - 3.13
+     - 1.83
+     - 0.73
+     - 2.77
+     - 88%
+   * - window entries
+     - 2.10
+     - 1.50
+     - 1.27
+     - 1.74
+     - 83%
+   * - window entries' clock tree
+     - 0.94
+     - 0.74
+     - 0.68
+     - 0.80
+     - 85%
+   * - line-buffer reads and their tree
+     - 3.60
+     - 1.94
+     - 0.74
+     - 2.05
+     - 57%
+   * - taps' clock trees
+     - 2.36
+     - 0.77
+     - 0.26
+     - 1.29
+     - 55%
+   * - clock root and the unit gates' trees
+     - 2.45
+     - 2.45
+     - 2.45
+     - 2.45
+     - 100%
+   * - the rest
+     - 3.26
+     - 3.02
+     - 2.84
+     - 3.21
+     - 98%
+   * - all units
+     - 46.58
+     - 25.64
+     - 12.95
+     - 36.13
+     - 78%
+
+A small-blur pixel costs as much as a full-load one in the reciprocal, the normalization, the wide gates'
+trees and the stage registers, 99% and 97%, since every pixel that is not bypassed passes all of them whatever
+its reach. The taps and the sums fall to 61% and 68%, not to the share of taps it reaches (about 5 of 17
+against 10 of 17), because every tap's compares see the window's words and the centre's CoC on every beat, and
+because the vertical pass's far group is a fixed set of slots that the near taps of most rows fall into. In the
+horizontal pass the far group already is the taps at distance 4 or more, which no small-blur pixel reaches, so
+its sums are already 7-term sums there.
+
+Design and estimate
+~~~~~~~~~~~~~~~~~~~
+
+From that table, three directions were judged before the RTL:
+
+* A reciprocal read from a table for a pixel with no weight at distance 4 or more. Its ``Wsum / 4`` lies in 64
+  to 448, so the table has 385 entries of 16 bits, and the divider's seven stages before the reciprocal
+  register need not be clocked. In the reference model 52.5% of the partial run's pixels qualify (all that are
+  not bypassed), 97.5% of ``partial_near``'s and 10.2% of the workload's. The reciprocals' 1.26 mW in the
+  partial run would fall to about 0.2 mW for the table and the ring field, and about a fifth of the wide
+  gates' trees, 0.2 mW, would stop, so about 1.2 mW in the partial run and 0.3 mW at full load: an estimated
+  54%. A rule on the weight sum alone (``Wsum`` of 1,792 or less) would take 73.2% of the workload's pixels too
+  and lower both loads by about the same amount, so it was not chosen for this target.
+* A short normalization and 7-term sums beside the full ones were not built. The reciprocal of a short pixel
+  still has 16 bits, so its product has the same eight digits, and a smaller sum only clears top bits that do
+  not toggle. The horizontal sums are already 7-term for these pixels, and putting the vertical taps in
+  distance order needs a 17-way rotation of 38-bit words, about the size of the tap logic itself.
+* The taps' occlusion subtractors isolated while a tap is off or has no coverage: the centre's CoC reaches
+  all of them on every beat. Estimated at 0.3 to 0.5 mW in the horizontal taps at both loads.
+
+The specification change was reviewed before the RTL (rows W8 to W14 of the Luverne-DOF design review). The
+two serious rows are timing paths in series within a stage, which the layout met (W8 and W9).
+
+Result of attempt 4
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 12 12 10 12
+
+   * - Run
+     - Layout
+     - Workload (mW)
+     - Partial (mW)
+     - Ratio
+     - Setup (ps)
+   * - ``diag8``
+     - L8, before
+     - 47.88
+     - 26.90
+     - 56.2%
+     - +11.9
+   * - ``pa4``
+     - first layout of the change, with L8's flow
+     - 46.89
+     - 25.35
+     - 54.1%
+     - -41.5 in the flow
+   * - ``full10``
+     - L9: the same RTL, with the ECO stage's two additions below
+     - 46.85
+     - 25.31
+     - 54.0%
+     - +8.0
+
+The first layout missed setup by 41.5 ps in the flow on the line buffer's paths to the SRAMs' write pins and
+to its row-read registers. Up to ten hold buffers sat on each, from the routed repair's hold padding, while the
+SRAM pins had 145 ps of hold slack; they shared a trunk with the L1 register, whose hold they served. The
+ECO stage now charges each removed buffer's delay to every hold endpoint behind it, so that a chain loses as
+many buffers as its hold slack allows, and looks again after the routed repair, followed by a setup-only
+repair (flow: -42.1 ps before the stage, +2.0 ps after, hold +11.1 ps at FF). The sign-off clock check then
+found the output slice's spare valid register 52.7 ps after the mean clock arrival, over the 37.0 ps limit:
+alone on a leaf buffer, it lay 23 ps later after routing than the tree's estimate. Allowing the tree stage to
+move a register that holds no port's largest excess did not help, since by the estimate the step made it later.
+The ECO stage now moves a port register beyond 30 ps to the clock net of the nearest ungated port register
+within 30 ps (the input slice's valid register, from +48.8 ps), and sign-off measured 32.2 ps.
+
+The table took the reciprocals from 1.26 to 0.81 mW in the partial run and from 2.34 to 1.05 mW in
+``partial_near``, the subtractor isolation took the horizontal taps' logic down at both loads, and the wide
+gates' trees of the divider stages fell with the reciprocals. The full load fell by 1.0 mW and the partial run
+by 1.6 mW, so the ratio went from 56.2% to 54.0%, near the estimate. The table and its select cost 0.2 mW more
+at full load than the divider stages they spare there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Part
+     - L8 workload
+     - L8 partial
+     - L8 small blur
+     - L9 workload
+     - L9 partial
+     - L9 small blur
+   * - taps
+     - 11.09
+     - 4.42
+     - 6.79
+     - 10.25
+     - 3.72
+     - 5.87
+   * - channel and weight sums
+     - 7.81
+     - 2.97
+     - 5.33
+     - 7.90
+     - 2.98
+     - 5.40
+   * - reciprocals
+     - 2.37
+     - 1.26
+     - 2.34
+     - 2.59
+     - 0.81
+     - 1.05
+   * - normalization
+     - 5.15
+     - 2.92
+     - 5.11
+     - 5.25
+     - 2.97
+     - 5.20
+   * - stage registers, rings and wide gates
+     - 2.31
+     - 1.82
+     - 2.24
+     - 2.52
+     - 1.93
+     - 2.44
+   * - stage registers' clock trees
+     - 3.13
+     - 1.83
+     - 2.77
+     - 3.03
+     - 1.60
+     - 2.36
+   * - window entries
+     - 2.10
+     - 1.50
+     - 1.74
+     - 2.02
+     - 1.44
+     - 1.66
+   * - window entries' clock tree
+     - 0.94
+     - 0.74
+     - 0.80
+     - 0.85
+     - 0.63
+     - 0.69
+   * - line-buffer reads and their tree
+     - 3.60
+     - 1.94
+     - 2.05
+     - 3.34
+     - 1.80
+     - 1.91
+   * - taps' clock trees
+     - 2.36
+     - 0.77
+     - 1.29
+     - 2.03
+     - 0.65
+     - 1.08
+   * - clock root and the unit gates' trees
+     - 2.45
+     - 2.45
+     - 2.45
+     - 2.11
+     - 2.11
+     - 2.11
+   * - the rest
+     - 3.26
+     - 3.02
+     - 3.21
+     - 3.32
+     - 3.06
+     - 3.26
+   * - all units
+     - 46.58
+     - 25.64
+     - 36.13
+     - 45.20
+     - 23.71
+     - 33.04
+
+From run ``full10`` (``signoff run --record``) and the power check after it::
+
+    PASS  slack        36 of 36 items passed, 772 s
+    PASS  ir           2 of 2 items passed, 1896 s
+    PASS  mutants      2 of 2 items passed, 1934 s
+    PASS  clocks       10 of 10 items passed, 1984 s
+    SIGNOFF PASS luverne_dof: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    port_skew/func/SS/core_clk: 0.032164 ns (at most 0.037035), u_input_slice.skid_beat[18]$_DFF_P_/CLK
+    partial / workload           54.0%     50%      80.6%
+
+Layout L9 signs off (run ``full10``), and it improves on L8, but 50% is missed. A small-blur pixel still
+costs 74% of a full-load pixel: the normalization (5.2 mW at both ``partial_near`` and the workload) and the
+channel sums, stage registers and their trees pass every pixel that is not bypassed at the same cost whatever
+its reach, and an in-focus pixel costs 29% through the parts that follow the beats (12.0 mW in
+``partial_focus``: clock root and unit gates' trees, window entries, stage and ring registers, line-buffer
+control, slices, decoder and CoC unit). Reaching 50% would take about 1.9 mW more off the partial run at an
+unchanged full load, which neither kind of pixel leaves in any one part.
+
 Result
 ------
 
-Layout L8 carries attempts 1 and 2 (``pa2b``'s RTL with the window review's fixes, rows W6 and W7) and the
+Layout L9 carries attempts 1, 2 and 4 and is the best signed-off layout, at 54.0% (run ``full10``). Layout L8
+carries attempts 1 and 2 (``pa2b``'s RTL with the window review's fixes, rows W6 and W7) and the
 routed ECO that takes out hold buffers left on setup misses. Its first build missed setup by 22.0 ps on
 window-to-tap paths: the window entries' clock came 124 ps after the taps', and three hold buffers from the
 repairs before routing added 100 ps at SS to a path whose hold slack at FF was 88 ps. The ECO stage took out
@@ -173,6 +480,16 @@ at 1 in its stage load (a bubble then opens the wide gate of stage 8), the bypas
 gate stuck at 1 (a bypassed pixel then writes an entry that is never read), and the vertical pass's bypass bit
 stuck at 0 (every pixel then takes the full path, which gives the same result by the identity under
 Arithmetic). The bench compares outputs only, so no bench run can show them; a power run would.
+
+After attempt 4 the sign-off mutant check (run ``full10``) caught 27 of 30 and 17 of 20 in control logic, with
+six survivors: the five above and the horizontal pass's short bit stuck at 0, which sends every short pixel to
+the divider with the same result. A checker bound into the design's units (``tb/luverne_dof_checks.sv``) holds
+every clock gate's enable to the beats for which the specification opens it and each reset value to the
+specification's, in all twelve bench runs and both diagnostic runs (``make check-bound``). Planted one at a time
+in a copy of the RTL, each of the six changes makes that check fail (``make check-faults``, cases
+``fault-bound-*``). Sign-off's design check counts a bind into the design as the bench reaching inside it, and
+its mutant runs use a flattened netlist in which no bound checker sits, so the checker runs as the project's
+own check and the six stay survivors of the sign-off check, within its bars.
 
 Unit table before and after
 ---------------------------
