@@ -74,3 +74,198 @@ marker beyond a stock block's and 1.74% and 1.91% of drop (``signoff_first.rst``
      - +3.9
 
 The deck ran on 76 of the die's 378 windows in every run; the others were not checked.
+
+Layout L8: windows reached by the deck's draws
+----------------------------------------------
+
+The deck of run full9 checked 76 of the die's 378 windows on layout L8, and each ``--seed`` draws another 76.
+Draws with seeds 4 to 23 were run in a clean clone at commit ``6acc330``, whose build folder holds the layout of
+release 1.0 (``5858154``). Each was run as::
+
+    signoff run signoff/luverne_dof.toml --only drc --seed N -j 4 --out build/signoff/drc_seedN
+
+with two draws at a time. Seed 4 took 1,590 s with seed 5 running beside it, and the others took 1,223 to
+1,760 s. The draws with seeds 2 and 3 were made earlier on L8 in the working tree's build folder, and the
+command below reads them from there. Their DEF is the clone's, and their GDS differs from the clone's only in
+the date fields of its records.
+
+The die is split into 27 columns and 14 rows, the number of 10 um windows needed to span 265.68 um and
+132.84 um. Each window is a 10 um square centred on the point ((i + 0.5) x 9.84 um, (j + 0.5) x 9.4886 um) for
+column i and row j, counted from the lower left corner of the die, so neighbouring windows overlap by 0.16 um
+across and 0.51 um up. A window's clip keeps every cell that reaches into it and the routed shapes up to about
+0.55 um beyond it. Every clip also holds the die outline, so its bounding box says nothing of the window. The
+placement was read from the spread of the routing vias (V1 to V8) in the 228 clips of seeds 2 and 3 and of
+the draw without a seed. Where the vias were not cut short by the die edge or an SRAM (193 clips across, 195
+up), the centre of that spread lies within 0.06 um of a lattice point across and 0.043 um up.
+
+``scripts/drc_windows.py`` places every clip of a draw on that lattice, checks its command line and marker
+database, and prints the draw's deck result, its windows, those it added and the union over all draws given::
+
+    scripts/drc_windows.py --def build/pnr/final/luverne_dof.def --map build/signoff/release \
+        build/signoff/drc_seed2 build/signoff/drc_seed3 ... build/signoff/drc_seed23
+
+It stops with an error on a draw with no window files, a window file it cannot read, and a clip that fits no
+lattice point or one off the die. Given a clip made with its vias at column 30, it printed::
+
+    drc_windows: bad_offdie/drc/window0.gds: window at column 30, row 4 lies off the die (27 columns, 14 rows)
+
+Every draw passed with no judged marker. The markers in the rules that stock blocks also break were counted by
+the deck and not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Deck result
+     - Stock markers
+     - Windows added
+     - Union
+   * - none (the ``--release`` run of full9)
+     - PASS, 0 markers
+     - 35,430
+     - 76
+     - 76
+   * - seed 2
+     - PASS, 0 markers
+     - 35,853
+     - 56
+     - 132
+   * - seed 3
+     - PASS, 0 markers
+     - 35,291
+     - 36
+     - 168
+   * - seed 4
+     - PASS, 0 markers
+     - 35,960
+     - 20
+     - 188
+   * - seed 5
+     - PASS, 0 markers
+     - 35,097
+     - 12
+     - 200
+   * - seed 6
+     - PASS, 0 markers
+     - 36,948
+     - 16
+     - 216
+   * - seed 7
+     - PASS, 0 markers
+     - 35,120
+     - 11
+     - 227
+   * - seed 8
+     - PASS, 0 markers
+     - 36,224
+     - 3
+     - 230
+   * - seed 9
+     - PASS, 0 markers
+     - 36,164
+     - 4
+     - 234
+   * - seed 10
+     - PASS, 0 markers
+     - 35,934
+     - 3
+     - 237
+   * - seed 11
+     - PASS, 0 markers
+     - 37,418
+     - 2
+     - 239
+   * - seed 12
+     - PASS, 0 markers
+     - 35,359
+     - 3
+     - 242
+   * - seed 13
+     - PASS, 0 markers
+     - 36,177
+     - 5
+     - 247
+   * - seed 14
+     - PASS, 0 markers
+     - 36,331
+     - 1
+     - 248
+   * - seed 15
+     - PASS, 0 markers
+     - 36,699
+     - 6
+     - 254
+   * - seed 16
+     - PASS, 0 markers
+     - 37,373
+     - 1
+     - 255
+   * - seed 17
+     - PASS, 0 markers
+     - 35,729
+     - 4
+     - 259
+   * - seed 18
+     - PASS, 0 markers
+     - 35,605
+     - 3
+     - 262
+   * - seed 19
+     - PASS, 0 markers
+     - 36,283
+     - 2
+     - 264
+   * - seed 20
+     - PASS, 0 markers
+     - 36,836
+     - 0
+     - 264
+   * - seed 21
+     - PASS, 0 markers
+     - 35,472
+     - 0
+     - 264
+   * - seed 22
+     - PASS, 0 markers
+     - 37,224
+     - 2
+     - 266
+   * - seed 23
+     - PASS, 0 markers
+     - 35,833
+     - 0
+     - 266
+
+The 23 draws together reached 266 of the 378 windows. The last four added 0, 0, 2 and 0 windows, so three
+draws in a row with no new window were not seen. Drawing was stopped after seed 23 for time, since a pair of
+draws takes about 25 minutes and each of the last six added at most three windows.
+The draws do not fall evenly on the die. Every window of rows 0 to 4 but six was reached, most of them many
+times, while the SRAM band (rows 5 to 13) was reached far less often.
+
+The other 112 windows were never checked on L8. Of these, 38 lie wholly over SRAM macros (of 48 such windows on
+the die), 62 partly (of 132), and 12 are clear of them. The 12 are c00r03, c15r00, c16r00, c20r13, c25r00,
+c25r11, c25r13, c26r00, c26r01, c26r10, c26r11 and c26r13, most on the die's edge. The map prints a reached
+window as ``o`` and one never reached as ``-``, with the top row first::
+
+           0         1         2
+    row 13 --oo----oo----oo---o-------
+    row 12 --oo--oooooo-ooo---ooo--ooo
+    row 11 --oo-o-ooo---ooo---oo------
+    row 10 --oo---ooo---oooo--oo----o-
+    row  9 o-ooo--oooo--oooo--ooo-oooo
+    row  8 o-oo--oooo---ooo--ooo--oooo
+    row  7 oooo---ooo-o-ooo-o-ooo-oooo
+    row  6 --ooo-oooo---ooo-oooo--oooo
+    row  5 --oo---ooo---ooo-ooooo-oooo
+    row  4 ooooooooooooooooooooooooooo
+    row  3 -oooooooooooooooooooooooooo
+    row  2 ooooooooooooooooooooooooooo
+    row  1 oooooooooooooooooooooooooo-
+    row  0 ooooooooooooooo--oooooooo--
+
+The union stopped at 266 of the 378 windows after seed 23, short of the stop rule of three draws in a row
+that add nothing (the last four added 0, 0, 2 and 0), because each pair of draws took about 25 minutes. The
+draws favour the rows below the SRAM band: 38 of the 48 windows that lie wholly over SRAMs and 62 of the 132
+that lie partly over them were never drawn, and 12 windows clear of them, mostly on the die's edge, were not
+drawn either. On layout L9 (release 1.1) only the draws of the sign-off runs ``full10`` and ``full11`` ran, which
+cover the windows of the draw without a seed, and the union was not counted there.

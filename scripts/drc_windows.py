@@ -1,0 +1,228 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import math
+import re
+import struct
+import sys
+import xml.etree.ElementTree as ET
+from concurrent.futures import ProcessPoolExecutor
+from pathlib import Path
+
+WINDOW_UM = 10.0
+
+# V1 to V8 in the ASAP7 layer map. They belong to the routing alone, so their spread marks the clip region,
+# while the cells' own layers reach further because whole cells are kept.
+ROUTING_VIAS = {21, 25, 35, 45, 55, 65, 75, 85}
+
+# The clip keeps routed shapes up to about 0.55 um outside its window, so a via may lie this far out.
+REACH_UM = 0.7
+
+
+class Failure(Exception):
+    pass
+
+
+def read_die(def_path):
+    try:
+        text = Path(def_path).read_text()
+    except OSError as error:
+        raise Failure(f"{def_path}: {error.strerror}")
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    die = re.search(r"^\s*DIEAREA\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+);", text, re.M)
+    if not units or not die:
+        raise Failure(f"{def_path}: no UNITS or DIEAREA statement")
+    scale = int(units.group(1))
+    points = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def gds_real(raw):
+    sign = -1 if raw[0] & 0x80 else 1
+    exponent = (raw[0] & 0x7F) - 64
+    mantissa = int.from_bytes(raw[1:8], "big") / (1 << 56)
+    return sign * mantissa * 16.0 ** exponent
+
+
+def via_extent(path):
+    try:
+        data = Path(path).read_bytes()
+    except OSError as error:
+        raise Failure(f"{path}: {error.strerror}")
+    header = struct.Struct(">HH").unpack_from
+    position = 0
+    layer = -1
+    meters = None
+    count = 0
+    low_x = low_y = math.inf
+    high_x = high_y = -math.inf
+    ended = False
+    while position + 4 <= len(data):
+        length, tag = header(data, position)
+        if length < 4 or position + length > len(data):
+            raise Failure(f"{path}: broken GDS record at byte {position}")
+        if tag == 0x0305:
+            meters = gds_real(data[position + 12:position + 20])
+        elif tag == 0x0D02:
+            layer = struct.unpack_from(">h", data, position + 4)[0]
+        elif tag == 0x1003 and layer in ROUTING_VIAS:
+            xy = struct.unpack_from(f">{(length - 4) // 4}i", data, position + 4)
+            low_x = min(low_x, min(xy[0::2]))
+            high_x = max(high_x, max(xy[0::2]))
+            low_y = min(low_y, min(xy[1::2]))
+            high_y = max(high_y, max(xy[1::2]))
+            count += 1
+        elif tag == 0x1100:
+            layer = -1
+        elif tag == 0x0400:
+            ended = True
+            break
+        position += length
+    if not ended or meters is None:
+        raise Failure(f"{path}: not a complete GDS file")
+    if count == 0:
+        raise Failure(f"{path}: no routing via, so the window cannot be placed")
+    um = meters * 1e6
+    return low_x * um, low_y * um, high_x * um, high_y * um
+
+
+def lattice(die):
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    columns = math.ceil(width / WINDOW_UM - 1e-9)
+    rows = math.ceil(height / WINDOW_UM - 1e-9)
+    return columns, rows, width / columns, height / rows
+
+
+def slot(low, high, origin, pitch):
+    first = math.ceil((high - REACH_UM - WINDOW_UM / 2 - origin) / pitch - 0.5 - 1e-9)
+    last = math.floor((low + REACH_UM + WINDOW_UM / 2 - origin) / pitch - 0.5 + 1e-9)
+    return list(range(first, last + 1))
+
+
+def place(gds, die, grid):
+    columns, rows, pitch_x, pitch_y = grid
+    low_x, low_y, high_x, high_y = via_extent(gds)
+    column = slot(low_x, high_x, die[0], pitch_x)
+    row = slot(low_y, high_y, die[1], pitch_y)
+    if len(column) != 1 or len(row) != 1:
+        raise Failure(f"{gds}: vias span ({low_x:.3f}, {low_y:.3f}) to ({high_x:.3f}, {high_y:.3f}), "
+                      f"which fits columns {column} and rows {row} of the lattice, not exactly one window")
+    if not (0 <= column[0] < columns and 0 <= row[0] < rows):
+        raise Failure(f"{gds}: window at column {column[0]}, row {row[0]} lies off the die "
+                      f"({columns} columns, {rows} rows)")
+    return column[0], row[0]
+
+
+def check_companions(gds):
+    command = gds.with_suffix(".log.cmd")
+    markers = gds.with_suffix(".lyrdb")
+    try:
+        text = command.read_text()
+    except OSError as error:
+        raise Failure(f"{command}: {error.strerror}")
+    if f"/{gds.name} " not in text + " ":
+        raise Failure(f"{command}: does not run the deck on {gds.name}")
+    try:
+        ET.parse(markers)
+    except (OSError, ET.ParseError) as error:
+        raise Failure(f"{markers}: unreadable ({error})")
+
+
+def read_report(folder):
+    path = folder / "report.json"
+    try:
+        report = json.loads(path.read_text())
+        drc = report["checks"]["drc"]
+        judged = drc["figures"]["drc_violations"]["value"]
+        stock = drc["figures"]["drc_stock_markers"]["value"]
+        status = drc["status"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Failure(f"{path}: no drc result ({error!r})")
+    return f"{status.upper()} drc: {judged} markers judged, {stock} stock markers not judged"
+
+
+def window_files(folder):
+    numbered = {}
+    if (folder / "drc").is_dir():
+        for path in (folder / "drc").iterdir():
+            match = re.fullmatch(r"window(\d+)\.gds", path.name)
+            if match:
+                numbered[int(match.group(1))] = path
+    return [numbered[index] for index in sorted(numbered)]
+
+
+def read_draw(folder, die, grid, pool):
+    folder = Path(folder)
+    files = window_files(folder)
+    if not files:
+        raise Failure(f"{folder}: no window files in drc/")
+    verdict = read_report(folder)
+    for gds in files:
+        check_companions(gds)
+    places = list(pool.map(place, files, [die] * len(files), [grid] * len(files)))
+    seen = {}
+    for gds, window in zip(files, places):
+        if window in seen:
+            raise Failure(f"{folder}: {seen[window]} and {gds.name} both sit on column {window[0]}, row {window[1]}")
+        seen[window] = gds.name
+    return verdict, seen
+
+
+def name(window):
+    return f"c{window[0]:02d}r{window[1]:02d}"
+
+
+def wrapped(windows, indent="    ", per_line=12):
+    names = [name(window) for window in sorted(windows)]
+    return "\n".join(indent + " ".join(names[start:start + per_line]) for start in range(0, len(names), per_line))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Die windows that sampled DRC draws covered, and their union")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for the die area")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--list", action="store_true", help="print each draw's windows too")
+    parser.add_argument("--map", action="store_true", help="print the lattice, top row first: o reached, - not")
+    parser.add_argument("draws", nargs="+", help="sign-off output folders of --only drc runs")
+    args = parser.parse_args()
+
+    try:
+        die = read_die(args.def_file)
+        grid = lattice(die)
+        columns, rows, pitch_x, pitch_y = grid
+        print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um: {columns} columns x {rows} rows "
+              f"= {columns * rows} windows of {WINDOW_UM:g} um at a pitch of {pitch_x:.4f} x {pitch_y:.4f} um")
+
+        union = set()
+        with ProcessPoolExecutor(max_workers=args.jobs) as pool:
+            for folder in args.draws:
+                verdict, windows = read_draw(folder, die, grid, pool)
+                added = set(windows) - union
+                union |= added
+                print(f"{folder}: {len(windows)} windows, {len(added)} new, union {len(union)}; {verdict}")
+                if args.list:
+                    print(wrapped(windows))
+                    if added and added != set(windows):
+                        print("  new:")
+                        print(wrapped(added))
+    except Failure as error:
+        sys.exit(f"drc_windows: {error}")
+
+    missing = {(column, row) for column in range(columns) for row in range(rows)} - union
+    print(f"union: {len(union)} of {columns * rows} windows")
+    if missing:
+        print(f"never reached ({len(missing)}):")
+        print(wrapped(missing))
+    if args.map:
+        print("       " + "".join(str(column // 10) if column % 10 == 0 else " " for column in range(columns)))
+        for row in reversed(range(rows)):
+            cells = "".join("-" if (column, row) in missing else "o" for column in range(columns))
+            print(f"row {row:2d} {cells}")
+
+
+if __name__ == "__main__":
+    main()
