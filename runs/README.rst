@@ -264,4 +264,14 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,330
-
+   * - full11
+     - ``make signoff`` from a clean checkout of commit ``14a7c87`` (release 1.1) with an empty ``HOME``: the same
+       routed netlist and figures as full10, SIGNOFF PASS, 28 checks, the record among them; own checks pass
+       but the partial-load ratio (54.0%); ``signoff run --release`` on it also printed SIGNOFF PASS
+     - sign-off
+     - +8.0
+     - 0
+     - +10.4
+     - n/a
+     - 0 deck markers
+     - 23,330
