@@ -142,8 +142,9 @@ Rings
 
 The fields that only travel with a pixel through a pass are written once into a ring of entries and read where
 they are needed, so that no register of stages 4 to 13 carries them. Each pass has two rings. Their positions
-are one-hot control registers, reset to entry 0, and they rotate by one place on every edge with ``advance``,
-with or without a pixel. The entry of the pixel in stage ``n`` therefore always lies a fixed number of places
+are one-hot control registers, reset to entry 0, and they rotate by one place on every edge with ``advance``
+while the pass's unit gate is open, with or without a pixel. They stand still only while the pass is empty,
+when no entry is in use. The entry of the pixel in stage ``n`` therefore always lies a fixed number of places
 behind the newest. The pass's unit gate is open in reset, so the positions are reset even when the pass is
 empty. A pixel owns its entry until it leaves the ring. The entries have no reset, since the valid bits say
 which of them hold a pixel.
