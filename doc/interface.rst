@@ -298,8 +298,11 @@ is high. The last edge that resets the control logic is ``m + 2``. One edge with
 * ``m_axis_tuser`` and ``m_axis_tlast`` are 0 from edge ``n + 3``, so no control output is unknown after reset.
 * Beats that transferred at the input up to edge ``n + 3`` and have not yet left are lost. A beat offered at
   the output and not taken by edge ``n + 3`` is withdrawn.
-* The shadow set, the active set and every section's copy return to their reset values, no frame is open, and
-  the next input beat is the first beat of a packet. The line buffer then holds no row of any frame.
+* The shadow set, the active set and the copies of the CoC unit and the horizontal pass return to their reset
+  values, no frame is open, and the next input beat is the first beat of a packet. The line buffer then holds
+  no row of any frame. The line buffer's copy of the ramp, for the vertical pass, has no reset and keeps its
+  value: it is loaded from the start-of-frame beat of each frame before any pixel of that frame reads it, so
+  no output depends on its value after a reset.
 
 The block has one reset and one clock, so a reset always resets the whole block.
 

@@ -293,11 +293,13 @@ they are taps other than the centre.
 
 A configuration packet is written at once to the decoder's shadow set, which is copied to the decoder's active
 set when a start-of-frame row is taken. Each section that reads a setting keeps a copy of it. The sections
-are the decoder (W, and the copy that the others load from), the CoC unit (focus, gain, radius and
-ramp), the horizontal pass (ramp), and the line buffer with the vertical pass (ramp). Each section loads its
-copy from the section before it, on the same clock edge at which the start-of-frame beat enters the register
-where that section first uses the setting. A new configuration therefore never reaches a pixel of the frame
-before it, drain rows included.
+are the decoder (W, and the copy that the others load from), the CoC unit (radius and ramp), the horizontal
+pass (ramp), and the line buffer with the vertical pass (ramp). Each section loads its copy from the section
+before it, on the same clock edge at which the start-of-frame beat enters the register where that section
+first uses the setting. The CoC unit keeps no copy of focus and gain: its subtractor and multiplier sit at its
+input and read them from the decoder's active set, which is loaded on the edge at which the start-of-frame
+beat enters the decoder's output register, so every beat of the frame before has already passed that input.
+A new configuration therefore never reaches a pixel of the frame before it, drain rows included.
 
 The bit fields, the reset values, the drain schedule and the outcome of each unusual sequence are given in the
 Luverne-DOF interface.
