@@ -40,6 +40,59 @@ def read_die(def_path):
     return min(xs), min(ys), max(xs), max(ys)
 
 
+def read_macros(def_path, lef_paths):
+    """Placed boxes of the DEF's components whose master is a LEF macro of CLASS BLOCK."""
+    sizes = {}
+    for lef in lef_paths:
+        try:
+            text = Path(lef).read_text()
+        except OSError as error:
+            raise Failure(f"{lef}: {error.strerror}")
+        for macro, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+            if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M):
+                size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+                if not size:
+                    raise Failure(f"{lef}: block {macro} has no SIZE")
+                sizes[macro] = (float(size.group(1)), float(size.group(2)))
+    if not sizes:
+        raise Failure(f"{' '.join(lef_paths)}: no macro of CLASS BLOCK")
+    text = Path(def_path).read_text()
+    scale = int(re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M).group(1))
+    components = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not components:
+        raise Failure(f"{def_path}: no COMPONENTS section")
+    boxes = []
+    for master, x, y, orient in re.findall(r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                                           components.group(1)):
+        if master in sizes:
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes.append((int(x) / scale, int(y) / scale, int(x) / scale + width, int(y) / scale + height))
+    if not boxes:
+        raise Failure(f"{def_path}: no placed component of the LEF's blocks ({', '.join(sorted(sizes))})")
+    return boxes
+
+
+def window_box(window, die, grid):
+    _, _, pitch_x, pitch_y = grid
+    centre_x = die[0] + (window[0] + 0.5) * pitch_x
+    centre_y = die[1] + (window[1] + 0.5) * pitch_y
+    half = WINDOW_UM / 2
+    return centre_x - half, centre_y - half, centre_x + half, centre_y + half
+
+
+def macro_cover(box, macros):
+    """Fraction of the box's area under macros (the macros do not overlap)."""
+    area = 0.0
+    for low_x, low_y, high_x, high_y in macros:
+        width = min(box[2], high_x) - max(box[0], low_x)
+        height = min(box[3], high_y) - max(box[1], low_y)
+        if width > 0 and height > 0:
+            area += width * height
+    return area / ((box[2] - box[0]) * (box[3] - box[1]))
+
+
 def gds_real(raw):
     sign = -1 if raw[0] & 0x80 else 1
     exponent = (raw[0] & 0x7F) - 64
@@ -187,6 +240,11 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--list", action="store_true", help="print each draw's windows too")
     parser.add_argument("--map", action="store_true", help="print the lattice, top row first: o reached, - not")
+    parser.add_argument("--counts", action="store_true",
+                        help="print the lattice with the number of draws that reached each window (+ for ten or more)")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF file of the macros (repeat for several): sort the windows, and those never reached, "
+                             "by their cover")
     parser.add_argument("draws", nargs="+", help="sign-off output folders of --only drc runs")
     args = parser.parse_args()
 
@@ -197,12 +255,16 @@ def main():
         print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um: {columns} columns x {rows} rows "
               f"= {columns * rows} windows of {WINDOW_UM:g} um at a pitch of {pitch_x:.4f} x {pitch_y:.4f} um")
 
+        macros = read_macros(args.def_file, args.lef) if args.lef else []
         union = set()
+        reached = {}
         with ProcessPoolExecutor(max_workers=args.jobs) as pool:
             for folder in args.draws:
                 verdict, windows = read_draw(folder, die, grid, pool)
                 added = set(windows) - union
                 union |= added
+                for window in windows:
+                    reached[window] = reached.get(window, 0) + 1
                 print(f"{folder}: {len(windows)} windows, {len(added)} new, union {len(union)}; {verdict}")
                 if args.list:
                     print(wrapped(windows))
@@ -222,6 +284,28 @@ def main():
         for row in reversed(range(rows)):
             cells = "".join("-" if (column, row) in missing else "o" for column in range(columns))
             print(f"row {row:2d} {cells}")
+    if args.counts:
+        print("draws that reached each window, top row first (. none, + ten or more):")
+        print("       " + "".join(str(column // 10) if column % 10 == 0 else " " for column in range(columns)))
+        for row in reversed(range(rows)):
+            cells = ""
+            for column in range(columns):
+                count = reached.get((column, row), 0)
+                cells += "." if count == 0 else "+" if count >= 10 else str(count)
+            print(f"row {row:2d} {cells}")
+    if macros:
+        classes = {"wholly over macros": [], "partly over macros": [], "clear of macros": []}
+        for column in range(columns):
+            for row in range(rows):
+                cover = macro_cover(window_box((column, row), die, grid), macros)
+                kind = "wholly over macros" if cover > 1 - 1e-9 else "partly over macros" if cover > 0 else "clear of macros"
+                classes[kind].append((column, row))
+        print(f"{len(macros)} macros")
+        for kind, windows in classes.items():
+            never = [window for window in windows if window in missing]
+            print(f"{kind}: {len(windows)} windows, {len(never)} never reached")
+            if never and kind == "clear of macros":
+                print(wrapped(never))
 
 
 if __name__ == "__main__":
