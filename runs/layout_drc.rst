@@ -267,5 +267,243 @@ The union stopped at 266 of the 378 windows after seed 23, short of the stop rul
 that add nothing (the last four added 0, 0, 2 and 0), because each pair of draws took about 25 minutes. The
 draws favour the rows below the SRAM band: 38 of the 48 windows that lie wholly over SRAMs and 62 of the 132
 that lie partly over them were never drawn, and 12 windows clear of them, mostly on the die's edge, were not
-drawn either. On layout L9 (release 1.1) only the draws of the sign-off runs ``full10`` and ``full11`` ran, which
-cover the windows of the draw without a seed, and the union was not counted there.
+drawn either. The same figures are printed by ``scripts/drc_windows.py`` with ``--lef`` and the SRAM's LEF on
+these draws. Layout L8 was followed by L9, whose union is counted below.
+
+Layout L9: windows reached by the deck's draws (run ``drc9``)
+------------------------------------------------------------
+
+Layout L9, of release 1.1, is the final layout. Its draws ran in the working tree, whose build folder holds
+the layout made for run ``full10`` at commit ``14a7c87``; the commits after it change no input of the layout.
+Seeds 2 to 34 were drawn, three at a time, each as::
+
+    signoff run signoff/luverne_dof.toml --only drc --seed N -j 4 --out build/signoff/l9_drc_seedN
+
+Each took 1,174 to 1,611 s. The draw without a seed is that of run ``full10``. The windows were counted on the
+lattice of the L8 record with::
+
+    scripts/drc_windows.py --def build/pnr/final/luverne_dof.def --map --counts \
+        --lef build/kit/fakeram_256x64.lef build/signoff/luverne_dof \
+        build/signoff/l9_drc_seed2 build/signoff/l9_drc_seed3 ... build/signoff/l9_drc_seed34
+
+Every draw passed with no judged marker. The stock markers were counted by the deck and not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Deck result
+     - Stock markers
+     - Windows added
+     - Union
+   * - none (the sign-off run ``full10``)
+     - PASS, 0 markers
+     - 36,332
+     - 76
+     - 76
+   * - seed 2
+     - PASS, 0 markers
+     - 37,420
+     - 56
+     - 132
+   * - seed 3
+     - PASS, 0 markers
+     - 37,287
+     - 36
+     - 168
+   * - seed 4
+     - PASS, 0 markers
+     - 36,499
+     - 23
+     - 191
+   * - seed 5
+     - PASS, 0 markers
+     - 36,730
+     - 14
+     - 205
+   * - seed 6
+     - PASS, 0 markers
+     - 36,446
+     - 18
+     - 223
+   * - seed 7
+     - PASS, 0 markers
+     - 36,027
+     - 12
+     - 235
+   * - seed 8
+     - PASS, 0 markers
+     - 36,886
+     - 6
+     - 241
+   * - seed 9
+     - PASS, 0 markers
+     - 38,021
+     - 6
+     - 247
+   * - seed 10
+     - PASS, 0 markers
+     - 36,334
+     - 2
+     - 249
+   * - seed 11
+     - PASS, 0 markers
+     - 37,381
+     - 1
+     - 250
+   * - seed 12
+     - PASS, 0 markers
+     - 36,403
+     - 3
+     - 253
+   * - seed 13
+     - PASS, 0 markers
+     - 36,794
+     - 5
+     - 258
+   * - seed 14
+     - PASS, 0 markers
+     - 36,769
+     - 1
+     - 259
+   * - seed 15
+     - PASS, 0 markers
+     - 37,120
+     - 5
+     - 264
+   * - seed 16
+     - PASS, 0 markers
+     - 36,769
+     - 2
+     - 266
+   * - seed 17
+     - PASS, 0 markers
+     - 36,547
+     - 4
+     - 270
+   * - seed 18
+     - PASS, 0 markers
+     - 35,066
+     - 2
+     - 272
+   * - seed 19
+     - PASS, 0 markers
+     - 37,298
+     - 1
+     - 273
+   * - seed 20
+     - PASS, 0 markers
+     - 38,005
+     - 0
+     - 273
+   * - seed 21
+     - PASS, 0 markers
+     - 37,709
+     - 0
+     - 273
+   * - seed 22
+     - PASS, 0 markers
+     - 36,697
+     - 3
+     - 276
+   * - seed 23
+     - PASS, 0 markers
+     - 36,606
+     - 1
+     - 277
+   * - seed 24
+     - PASS, 0 markers
+     - 37,064
+     - 3
+     - 280
+   * - seed 25
+     - PASS, 0 markers
+     - 35,818
+     - 2
+     - 282
+   * - seed 26
+     - PASS, 0 markers
+     - 36,032
+     - 2
+     - 284
+   * - seed 27
+     - PASS, 0 markers
+     - 37,594
+     - 0
+     - 284
+   * - seed 28
+     - PASS, 0 markers
+     - 36,371
+     - 1
+     - 285
+   * - seed 29
+     - PASS, 0 markers
+     - 38,199
+     - 1
+     - 286
+   * - seed 30
+     - PASS, 0 markers
+     - 36,816
+     - 1
+     - 287
+   * - seed 31
+     - PASS, 0 markers
+     - 34,932
+     - 1
+     - 288
+   * - seed 32
+     - PASS, 0 markers
+     - 37,269
+     - 3
+     - 291
+   * - seed 33
+     - PASS, 0 markers
+     - 37,002
+     - 1
+     - 292
+   * - seed 34
+     - PASS, 0 markers
+     - 36,518
+     - 2
+     - 294
+
+The 34 draws together reached 294 of the 378 windows. Draws went on adding one to three windows each to the
+end: seeds 20 and 21 added none, seed 27 none, and every other draw after seed 19 added at least one, so the
+stop rule of three draws in a row that add nothing was not reached. Drawing was stopped after seed 34 for the
+session's time. The map gives the number of draws that reached each window (``.`` none, ``+`` ten or more),
+top row first::
+
+           0         1         2
+    row 13 ..67.1.254...232...1.1...1.
+    row 12 ..8+1.11++21.6+4...+81..111
+    row 11 ..++.1.2+811.9+9.12+7...135
+    row 10 ..8+...3++...++21..++...49+
+    row  9 11++31.7++1..++81.1++3117++
+    row  8 2.68..15+9.1.++4..1991.+7++
+    row  7 229+...3+8.11885.1.++31++++
+    row  6 1.8+3.1.24..1++4.12++1.+9+8
+    row  5 ..++...4+7...++5.219+2.+8+3
+    row  4 59++++++++8668++++8++++6++5
+    row  3 2+++++++++++++9++++++++++85
+    row  2 +++++++++++9++899++++++9++6
+    row  1 788++++8+++++982++++++++8+.
+    row  0 14++++8++899++6..79+4679+61
+
+Rows 0 to 4, below the SRAM band, were reached nearly everywhere and mostly ten times or more; in the band
+(rows 5 to 13) many windows were reached once or twice and 81 not at all, so further draws add windows there
+slowly. The 84 windows never reached were not checked on L9: 32 of the 48 that lie wholly over SRAM macros,
+47 of the 132 that lie partly over them, and 5 of the 198 clear of them (c15r00, c16r00, c20r13, c26r01 and
+c26r13, all on the die's edge). They are::
+
+    c00r05 c00r10 c00r11 c00r12 c00r13 c01r05 c01r06 c01r08 c01r10 c01r11 c01r12 c01r13
+    c04r05 c04r07 c04r08 c04r10 c04r11 c04r13 c05r05 c05r06 c05r07 c05r08 c05r10 c05r12
+    c06r05 c06r07 c06r09 c06r10 c06r11 c06r13 c07r06 c10r05 c10r06 c10r07 c10r08 c10r10
+    c10r13 c11r05 c11r06 c11r09 c11r10 c11r13 c12r05 c12r08 c12r09 c12r10 c12r11 c12r12
+    c12r13 c15r00 c16r00 c16r05 c16r06 c16r07 c16r08 c16r11 c16r12 c16r13 c17r08 c17r09
+    c17r10 c17r12 c17r13 c18r07 c18r10 c18r12 c18r13 c20r13 c21r10 c21r11 c22r05 c22r06
+    c22r08 c22r10 c22r11 c22r12 c22r13 c23r10 c23r11 c23r12 c23r13 c24r13 c26r01 c26r13
+
+The windows over the SRAMs hold the via stacks of the power grid's SRAM part, where the L3 to L6 records
+above found the deck's markers of earlier layouts. The grid script is unchanged since L6, and every window of
+L9 that the draws reached over the SRAMs (16 wholly and 85 partly over them) passed. The unreached windows were
+not checked by any other means.
