@@ -276,8 +276,8 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - 0 deck markers
      - 23,330
    * - drc9
-     - the deck's draws with seeds 2 to 34 on L9 (``--only drc``), counted with the draw of ``full10``
-       (``layout_drc.rst``): each passed; together they reached 294 of the 378 windows, and the stop rule of
+     - the deck's draws with seeds 2 to 37 on L9 (``--only drc``), counted with the draw of ``full10``
+       (``layout_drc.rst``): each passed; together they reached 296 of the 378 windows, and the stop rule of
        three draws in a row that add nothing was not reached
      - sign-off (deck)
      - n/a

@@ -275,16 +275,16 @@ Layout L9: windows reached by the deck's draws (run ``drc9``)
 
 Layout L9, of release 1.1, is the final layout. Its draws ran in the working tree, whose build folder holds
 the layout made for run ``full10`` at commit ``14a7c87``; the commits after it change no input of the layout.
-Seeds 2 to 34 were drawn, three at a time, each as::
+Seeds 2 to 37 were drawn, three at a time, each as::
 
     signoff run signoff/luverne_dof.toml --only drc --seed N -j 4 --out build/signoff/l9_drc_seedN
 
-Each took 1,174 to 1,611 s. The draw without a seed is that of run ``full10``. The windows were counted on the
+Each took 1,174 to 1,798 s. The draw without a seed is that of run ``full10``. The windows were counted on the
 lattice of the L8 record with::
 
     scripts/drc_windows.py --def build/pnr/final/luverne_dof.def --map --counts \
         --lef build/kit/fakeram_256x64.lef build/signoff/luverne_dof \
-        build/signoff/l9_drc_seed2 build/signoff/l9_drc_seed3 ... build/signoff/l9_drc_seed34
+        build/signoff/l9_drc_seed2 build/signoff/l9_drc_seed3 ... build/signoff/l9_drc_seed37
 
 Every draw passed with no judged marker. The stock markers were counted by the deck and not judged.
 
@@ -466,44 +466,59 @@ Every draw passed with no judged marker. The stock markers were counted by the d
      - 36,518
      - 2
      - 294
+   * - seed 35
+     - PASS, 0 markers
+     - 36,406
+     - 1
+     - 295
+   * - seed 36
+     - PASS, 0 markers
+     - 35,219
+     - 0
+     - 295
+   * - seed 37
+     - PASS, 0 markers
+     - 37,335
+     - 1
+     - 296
 
-The 34 draws together reached 294 of the 378 windows. Draws went on adding one to three windows each to the
-end: seeds 20 and 21 added none, seed 27 none, and every other draw after seed 19 added at least one, so the
-stop rule of three draws in a row that add nothing was not reached. Drawing was stopped after seed 34 for the
+The 37 draws together reached 296 of the 378 windows. Draws went on adding windows to the end: of the 18
+draws from seed 20 on, seeds 20, 21, 27 and 36 added none and the other 14 one to three each, so the stop
+rule of three draws in a row that add nothing was not reached. Drawing was stopped after seed 37 for the
 session's time. The map gives the number of draws that reached each window (``.`` none, ``+`` ten or more),
 top row first::
 
            0         1         2
-    row 13 ..67.1.254...232...1.1...1.
-    row 12 ..8+1.11++21.6+4...+81..111
-    row 11 ..++.1.2+811.9+9.12+7...135
-    row 10 ..8+...3++...++21..++...49+
-    row  9 11++31.7++1..++81.1++3117++
-    row  8 2.68..15+9.1.++4..1991.+7++
-    row  7 229+...3+8.11885.1.++31++++
-    row  6 1.8+3.1.24..1++4.12++1.+9+8
-    row  5 ..++...4+7...++5.219+2.+8+3
-    row  4 59++++++++8668++++8++++6++5
-    row  3 2+++++++++++++9++++++++++85
-    row  2 +++++++++++9++899++++++9++6
-    row  1 788++++8+++++982++++++++8+.
-    row  0 14++++8++899++6..79+4679+61
+    row 13 ..78.1.384...242...1.1...1.
+    row 12 .18+1.11++21.6+4...+91..111
+    row 11 ..++.1.3++21.++9.12+8...135
+    row 10 ..8+...3++...++31..++...5++
+    row  9 12++31.8++1..++81.1++3117++
+    row  8 2.6+..25++.1.++4..19+1.+8++
+    row  7 22++...4+8.11995.1.++31++++
+    row  6 1.9+3.1.25..1++4.12++1.+++9
+    row  5 ..++...5+8...++5.21++2.+8+3
+    row  4 6+++++++++9778++++9++++6++5
+    row  3 3+++++++++++++9++++++++++95
+    row  2 +++++++++++9++8++++++++9++7
+    row  1 899++++8++++++93++++++++8+.
+    row  0 24++++9++8++++61.89+467++71
 
 Rows 0 to 4, below the SRAM band, were reached nearly everywhere and mostly ten times or more; in the band
-(rows 5 to 13) many windows were reached once or twice and 81 not at all, so further draws add windows there
-slowly. The 84 windows never reached were not checked on L9: 32 of the 48 that lie wholly over SRAM macros,
-47 of the 132 that lie partly over them, and 5 of the 198 clear of them (c15r00, c16r00, c20r13, c26r01 and
-c26r13, all on the die's edge). They are::
+(rows 5 to 13) many windows were reached once or twice and 80 not at all, so further draws add windows there
+slowly. The 82 windows never reached were not checked on L9: 32 of the 48 that lie wholly over SRAM macros,
+46 of the 132 that lie partly over them, and 4 of the 198 clear of them (c16r00, c20r13, c26r01 and c26r13,
+all on the die's edge). They are::
 
-    c00r05 c00r10 c00r11 c00r12 c00r13 c01r05 c01r06 c01r08 c01r10 c01r11 c01r12 c01r13
-    c04r05 c04r07 c04r08 c04r10 c04r11 c04r13 c05r05 c05r06 c05r07 c05r08 c05r10 c05r12
-    c06r05 c06r07 c06r09 c06r10 c06r11 c06r13 c07r06 c10r05 c10r06 c10r07 c10r08 c10r10
-    c10r13 c11r05 c11r06 c11r09 c11r10 c11r13 c12r05 c12r08 c12r09 c12r10 c12r11 c12r12
-    c12r13 c15r00 c16r00 c16r05 c16r06 c16r07 c16r08 c16r11 c16r12 c16r13 c17r08 c17r09
-    c17r10 c17r12 c17r13 c18r07 c18r10 c18r12 c18r13 c20r13 c21r10 c21r11 c22r05 c22r06
-    c22r08 c22r10 c22r11 c22r12 c22r13 c23r10 c23r11 c23r12 c23r13 c24r13 c26r01 c26r13
+    c00r05 c00r10 c00r11 c00r12 c00r13 c01r05 c01r06 c01r08 c01r10 c01r11 c01r13 c04r05
+    c04r07 c04r08 c04r10 c04r11 c04r13 c05r05 c05r06 c05r07 c05r08 c05r10 c05r12 c06r05
+    c06r07 c06r09 c06r10 c06r11 c06r13 c07r06 c10r05 c10r06 c10r07 c10r08 c10r10 c10r13
+    c11r05 c11r06 c11r09 c11r10 c11r13 c12r05 c12r08 c12r09 c12r10 c12r11 c12r12 c12r13
+    c16r00 c16r05 c16r06 c16r07 c16r08 c16r11 c16r12 c16r13 c17r08 c17r09 c17r10 c17r12
+    c17r13 c18r07 c18r10 c18r12 c18r13 c20r13 c21r10 c21r11 c22r05 c22r06 c22r08 c22r10
+    c22r11 c22r12 c22r13 c23r10 c23r11 c23r12 c23r13 c24r13 c26r01 c26r13
 
 The windows over the SRAMs hold the via stacks of the power grid's SRAM part, where the L3 to L6 records
 above found the deck's markers of earlier layouts. The grid script is unchanged since L6, and every window of
-L9 that the draws reached over the SRAMs (16 wholly and 85 partly over them) passed. The unreached windows were
+L9 that the draws reached over the SRAMs (16 wholly and 86 partly over them) passed. The unreached windows were
 not checked by any other means.
