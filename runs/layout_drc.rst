@@ -271,20 +271,21 @@ drawn either. The same figures are printed by ``scripts/drc_windows.py`` with ``
 these draws. Layout L8 was followed by L9, whose union is counted below.
 
 Layout L9: windows reached by the deck's draws (run ``drc9``)
-------------------------------------------------------------
+-------------------------------------------------------------
 
 Layout L9, of release 1.1, is the final layout. Its draws ran in the working tree, whose build folder holds
 the layout made for run ``full10`` at commit ``14a7c87``; the commits after it change no input of the layout.
-Seeds 2 to 37 were drawn, three at a time, each as::
+Seeds 2 to 43 were drawn three at a time, each as::
 
     signoff run signoff/luverne_dof.toml --only drc --seed N -j 4 --out build/signoff/l9_drc_seedN
 
-Each took 1,174 to 1,798 s. The draw without a seed is that of run ``full10``. The windows were counted on the
-lattice of the L8 record with::
+and took 1,174 to 1,798 s. Seeds 44 to 73 were drawn five at a time with ``-j 3`` in the same command, so
+that the machine's 15 cores were all in use, and took 1,767 to 2,290 s. The draw without a seed is that of run
+``full10``. The windows were counted on the lattice of the L8 record with::
 
     scripts/drc_windows.py --def build/pnr/final/luverne_dof.def --map --counts \
         --lef build/kit/fakeram_256x64.lef build/signoff/luverne_dof \
-        build/signoff/l9_drc_seed2 build/signoff/l9_drc_seed3 ... build/signoff/l9_drc_seed37
+        build/signoff/l9_drc_seed2 build/signoff/l9_drc_seed3 ... build/signoff/l9_drc_seed73
 
 Every draw passed with no judged marker. The stock markers were counted by the deck and not judged.
 
@@ -481,44 +482,223 @@ Every draw passed with no judged marker. The stock markers were counted by the d
      - 37,335
      - 1
      - 296
+   * - seed 38
+     - PASS, 0 markers
+     - 36,992
+     - 1
+     - 297
+   * - seed 39
+     - PASS, 0 markers
+     - 35,446
+     - 1
+     - 298
+   * - seed 40
+     - PASS, 0 markers
+     - 36,081
+     - 1
+     - 299
+   * - seed 41
+     - PASS, 0 markers
+     - 36,906
+     - 0
+     - 299
+   * - seed 42
+     - PASS, 0 markers
+     - 36,997
+     - 0
+     - 299
+   * - seed 43
+     - PASS, 0 markers
+     - 35,446
+     - 0
+     - 299
+   * - seed 44
+     - PASS, 0 markers
+     - 36,692
+     - 2
+     - 301
+   * - seed 45
+     - PASS, 0 markers
+     - 36,118
+     - 2
+     - 303
+   * - seed 46
+     - PASS, 0 markers
+     - 36,699
+     - 0
+     - 303
+   * - seed 47
+     - PASS, 0 markers
+     - 36,961
+     - 3
+     - 306
+   * - seed 48
+     - PASS, 0 markers
+     - 35,812
+     - 3
+     - 309
+   * - seed 49
+     - PASS, 0 markers
+     - 35,823
+     - 2
+     - 311
+   * - seed 50
+     - PASS, 0 markers
+     - 36,488
+     - 4
+     - 315
+   * - seed 51
+     - PASS, 0 markers
+     - 37,396
+     - 1
+     - 316
+   * - seed 52
+     - PASS, 0 markers
+     - 37,403
+     - 1
+     - 317
+   * - seed 53
+     - PASS, 0 markers
+     - 36,868
+     - 2
+     - 319
+   * - seed 54
+     - PASS, 0 markers
+     - 37,344
+     - 1
+     - 320
+   * - seed 55
+     - PASS, 0 markers
+     - 37,176
+     - 0
+     - 320
+   * - seed 56
+     - PASS, 0 markers
+     - 35,990
+     - 1
+     - 321
+   * - seed 57
+     - PASS, 0 markers
+     - 39,327
+     - 0
+     - 321
+   * - seed 58
+     - PASS, 0 markers
+     - 37,963
+     - 0
+     - 321
+   * - seed 59
+     - PASS, 0 markers
+     - 37,817
+     - 0
+     - 321
+   * - seed 60
+     - PASS, 0 markers
+     - 36,609
+     - 0
+     - 321
+   * - seed 61
+     - PASS, 0 markers
+     - 37,890
+     - 0
+     - 321
+   * - seed 62
+     - PASS, 0 markers
+     - 36,602
+     - 0
+     - 321
+   * - seed 63
+     - PASS, 0 markers
+     - 37,148
+     - 1
+     - 322
+   * - seed 64
+     - PASS, 0 markers
+     - 35,686
+     - 1
+     - 323
+   * - seed 65
+     - PASS, 0 markers
+     - 38,688
+     - 0
+     - 323
+   * - seed 66
+     - PASS, 0 markers
+     - 36,127
+     - 0
+     - 323
+   * - seed 67
+     - PASS, 0 markers
+     - 35,586
+     - 3
+     - 326
+   * - seed 68
+     - PASS, 0 markers
+     - 37,431
+     - 1
+     - 327
+   * - seed 69
+     - PASS, 0 markers
+     - 36,114
+     - 1
+     - 328
+   * - seed 70
+     - PASS, 0 markers
+     - 38,016
+     - 0
+     - 328
+   * - seed 71
+     - PASS, 0 markers
+     - 35,588
+     - 1
+     - 329
+   * - seed 72
+     - PASS, 0 markers
+     - 37,647
+     - 1
+     - 330
+   * - seed 73
+     - PASS, 0 markers
+     - 36,272
+     - 0
+     - 330
 
-The 37 draws together reached 296 of the 378 windows. Draws went on adding windows to the end: of the 18
-draws from seed 20 on, seeds 20, 21, 27 and 36 added none and the other 14 one to three each, so the stop
-rule of three draws in a row that add nothing was not reached. Drawing was stopped after seed 37 for the
-session's time. The map gives the number of draws that reached each window (``.`` none, ``+`` ten or more),
-top row first::
+The 73 draws together reached 330 of the 378 windows, and the union did not settle. The stop rule of three
+draws in a row that add nothing first held at seeds 41 to 43, but the five draws with seeds 44 to 48, which
+had started before that count, added 10 windows. Seeds 57 to 62 then added none six times in a row, and seed
+63 added one. Of the last ten draws (seeds 64 to 73), six added one to three windows each, 8 in all. A run
+of draws that add nothing is therefore no sign here that the union is complete. Drawing was stopped after seed
+73 for the session's time. The map gives the number of draws that reached each window (``.`` none, ``+`` ten
+or more), top row first::
 
-           0         1         2
-    row 13 ..78.1.384...242...1.1...1.
-    row 12 .18+1.11++21.6+4...+91..111
-    row 11 ..++.1.3++21.++9.12+8...135
-    row 10 ..8+...3++...++31..++...5++
-    row  9 12++31.8++1..++81.1++3117++
-    row  8 2.6+..25++.1.++4..19+1.+8++
-    row  7 22++...4+8.11995.1.++31++++
-    row  6 1.9+3.1.25..1++4.12++1.+++9
-    row  5 ..++...5+8...++5.21++2.+8+3
-    row  4 6+++++++++9778++++9++++6++5
-    row  3 3+++++++++++++9++++++++++95
-    row  2 +++++++++++9++8++++++++9++7
-    row  1 899++++8++++++93++++++++8+.
-    row  0 24++++9++8++++61.89+467++71
+           0         1         2      
+    row 13 1.++.1.4+6...7+3.12411..121
+    row 12 12++2.14++22.+++..1++2..211
+    row 11 ..++.123++211+++.14++21.2++
+    row 10 1.++...5++...+++2..++..17++
+    row  9 13++521+++1..+++232++415+++
+    row  8 21++2.3+++.11+++.12++21++++
+    row  7 32++21.7++.21++9.1.++61++++
+    row  6 1.++5.1129122+++112++12++++
+    row  5 21++3219++...+++222++4.++++
+    row  4 8+++++++++++++++++++++++++9
+    row  3 3++++++++++++++++++++++++++
+    row  2 +++++++++++++++++++++++++++
+    row  1 +++++++++++++++7++++++++++.
+    row  0 48+++++++++++++1.+++++++++2
 
-Rows 0 to 4, below the SRAM band, were reached nearly everywhere and mostly ten times or more; in the band
-(rows 5 to 13) many windows were reached once or twice and 80 not at all, so further draws add windows there
-slowly. The 82 windows never reached were not checked on L9: 32 of the 48 that lie wholly over SRAM macros,
-46 of the 132 that lie partly over them, and 4 of the 198 clear of them (c16r00, c20r13, c26r01 and c26r13,
-all on the die's edge). They are::
+Rows 0 to 4, below the SRAM band, were reached nearly everywhere and mostly ten times or more. In the band
+(rows 5 to 13) some columns were reached mostly ten times or more and the others mostly a few times or not at
+all, so further draws add windows there slowly. The 48 windows never reached were not checked on
+L9: 22 of the 48 that lie wholly over SRAM macros, 24 of the 132 that lie partly over them, and 2 of the 198
+clear of them (c16r00 and c26r01, both on the die's edge). They are::
 
-    c00r05 c00r10 c00r11 c00r12 c00r13 c01r05 c01r06 c01r08 c01r10 c01r11 c01r13 c04r05
-    c04r07 c04r08 c04r10 c04r11 c04r13 c05r05 c05r06 c05r07 c05r08 c05r10 c05r12 c06r05
-    c06r07 c06r09 c06r10 c06r11 c06r13 c07r06 c10r05 c10r06 c10r07 c10r08 c10r10 c10r13
-    c11r05 c11r06 c11r09 c11r10 c11r13 c12r05 c12r08 c12r09 c12r10 c12r11 c12r12 c12r13
-    c16r00 c16r05 c16r06 c16r07 c16r08 c16r11 c16r12 c16r13 c17r08 c17r09 c17r10 c17r12
-    c17r13 c18r07 c18r10 c18r12 c18r13 c20r13 c21r10 c21r11 c22r05 c22r06 c22r08 c22r10
-    c22r11 c22r12 c22r13 c23r10 c23r11 c23r12 c23r13 c24r13 c26r01 c26r13
+    c00r11 c01r06 c01r10 c01r11 c01r13 c04r10 c04r11 c04r13 c05r06 c05r08 c05r10 c05r12
+    c06r07 c06r10 c06r13 c10r05 c10r07 c10r08 c10r10 c10r13 c11r05 c11r09 c11r10 c11r13
+    c12r05 c12r09 c12r10 c12r12 c12r13 c16r00 c16r07 c16r08 c16r11 c16r12 c16r13 c17r10
+    c17r12 c18r07 c18r10 c21r10 c22r05 c22r10 c22r12 c22r13 c23r11 c23r12 c23r13 c26r01
 
 The windows over the SRAMs hold the via stacks of the power grid's SRAM part, where the L3 to L6 records
 above found the deck's markers of earlier layouts. The grid script is unchanged since L6, and every window of
-L9 that the draws reached over the SRAMs (16 wholly and 86 partly over them) passed. The unreached windows were
-not checked by any other means.
+L9 that the draws reached over the SRAMs (26 wholly and 108 partly over them) passed. The unreached windows
+were not checked by any other means.
