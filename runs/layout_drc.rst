@@ -279,13 +279,13 @@ Seeds 2 to 43 were drawn three at a time, each as::
 
     signoff run signoff/luverne_dof.toml --only drc --seed N -j 4 --out build/signoff/l9_drc_seedN
 
-and took 1,174 to 1,798 s. Seeds 44 to 73 were drawn five at a time with ``-j 3`` in the same command, so
+and took 1,174 to 1,798 s. Seeds 44 to 78 were drawn five at a time with ``-j 3`` in the same command, so
 that the machine's 15 cores were all in use, and took 1,767 to 2,290 s. The draw without a seed is that of run
 ``full10``. The windows were counted on the lattice of the L8 record with::
 
     scripts/drc_windows.py --def build/pnr/final/luverne_dof.def --map --counts \
         --lef build/kit/fakeram_256x64.lef build/signoff/luverne_dof \
-        build/signoff/l9_drc_seed2 build/signoff/l9_drc_seed3 ... build/signoff/l9_drc_seed73
+        build/signoff/l9_drc_seed2 build/signoff/l9_drc_seed3 ... build/signoff/l9_drc_seed78
 
 Every draw passed with no judged marker. The stock markers were counted by the deck and not judged.
 
@@ -662,29 +662,55 @@ Every draw passed with no judged marker. The stock markers were counted by the d
      - 36,272
      - 0
      - 330
+   * - seed 74
+     - PASS, 0 markers
+     - 36,282
+     - 0
+     - 330
+   * - seed 75
+     - PASS, 0 markers
+     - 36,691
+     - 0
+     - 330
+   * - seed 76
+     - PASS, 0 markers
+     - 37,631
+     - 0
+     - 330
+   * - seed 77
+     - PASS, 0 markers
+     - 37,560
+     - 0
+     - 330
+   * - seed 78
+     - PASS, 0 markers
+     - 36,505
+     - 0
+     - 330
 
-The 73 draws together reached 330 of the 378 windows, and the union did not settle. The stop rule of three
+The 78 draws together reached 330 of the 378 windows, and the union did not settle. The stop rule of three
 draws in a row that add nothing first held at seeds 41 to 43, but the five draws with seeds 44 to 48, which
 had started before that count, added 10 windows. Seeds 57 to 62 then added none six times in a row, and seed
-63 added one. Of the last ten draws (seeds 64 to 73), six added one to three windows each, 8 in all. A run
-of draws that add nothing is therefore no sign here that the union is complete. Drawing was stopped after seed
-73 for the session's time. The map gives the number of draws that reached each window (``.`` none, ``+`` ten
+63 added one. Of the ten draws with seeds 64 to 73, six added one to three windows each, 8 in all, and the last
+five (seeds 74 to 78) added none, so seeds 73 to 78 again added nothing six times in a row. After seeds 57 to
+62 such a run was followed by further windows, so it is no sign here that the union is complete. Drawing was
+stopped after seed 78 for the session's time. The map gives the number of draws that reached each window (``.`` none, ``+`` ten
 or more), top row first::
 
            0         1         2      
-    row 13 1.++.1.4+6...7+3.12411..121
-    row 12 12++2.14++22.+++..1++2..211
-    row 11 ..++.123++211+++.14++21.2++
-    row 10 1.++...5++...+++2..++..17++
-    row  9 13++521+++1..+++232++415+++
-    row  8 21++2.3+++.11+++.12++21++++
-    row  7 32++21.7++.21++9.1.++61++++
+    row 13 1.++.1.4+7...7+3.22511..121
+    row 12 12++2.15++22.+++..1++2..321
+    row 11 ..++.123++211+++.24++21.2++
+    row 10 1.++...5++...+++3..++..18++
+    row  9 13++521+++1..+++232++416+++
+    row  8 22++2.3+++.11+++.12++21++++
+    row  7 42++21.8++.21+++.2.++61++++
     row  6 1.++5.1129122+++112++12++++
-    row  5 21++3219++...+++222++4.++++
+    row  5 21++421+++...+++222++4.++++
     row  4 8+++++++++++++++++++++++++9
-    row  3 3++++++++++++++++++++++++++
+    row  3 4++++++++++++++++++++++++++
     row  2 +++++++++++++++++++++++++++
-    row  1 +++++++++++++++7++++++++++.
+    row  1 +++++++++++++++8++++++++++.
     row  0 48+++++++++++++1.+++++++++2
 
 Rows 0 to 4, below the SRAM band, were reached nearly everywhere and mostly ten times or more. In the band
