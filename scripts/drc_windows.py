@@ -74,6 +74,73 @@ def read_macros(def_path, lef_paths):
     return boxes
 
 
+# Cells that carry no logic: fill, decap and well taps of the kit's standard-cell library.
+NO_LOGIC = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+
+
+def block_masters(lef_paths):
+    names = set()
+    for lef in lef_paths:
+        try:
+            text = Path(lef).read_text()
+        except OSError as error:
+            raise Failure(f"{lef}: {error.strerror}")
+        for macro, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+            if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M):
+                names.add(macro)
+    if not names:
+        raise Failure(f"{' '.join(lef_paths)}: no macro of CLASS BLOCK")
+    return names
+
+
+def read_cells(def_path, blocks):
+    """Origins of the DEF's placed logic cells: every component but blocks, fill, decap and taps."""
+    try:
+        text = Path(def_path).read_text()
+    except OSError as error:
+        raise Failure(f"{def_path}: {error.strerror}")
+    scale = int(re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M).group(1))
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise Failure(f"{def_path}: no COMPONENTS section")
+    statements = [statement.strip() for statement in section.group(2).split(";") if statement.strip()]
+    if len(statements) != int(section.group(1)):
+        raise Failure(f"{def_path}: COMPONENTS declares {section.group(1)} components and holds {len(statements)}")
+    origins = []
+    for statement in statements:
+        head = re.match(r"-\s+(\S+)\s+(\S+)", statement)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if not head or not place:
+            raise Failure(f"{def_path}: component without a placement: {statement[:80]}")
+        master = head.group(2)
+        if master in blocks or NO_LOGIC.match(master):
+            continue
+        origins.append((int(place.group(1)) / scale, int(place.group(2)) / scale))
+    if not origins:
+        raise Failure(f"{def_path}: no placed logic cell")
+    return origins
+
+
+def cells_by_window(origins, die, grid):
+    """Logic cells whose origin lies in each window; neighbouring windows overlap, so a cell may count twice."""
+    columns, rows, pitch_x, pitch_y = grid
+    counts = {}
+    for x, y in origins:
+        column = int((x - die[0]) / pitch_x)
+        row = int((y - die[1]) / pitch_y)
+        for near_column in range(max(0, column - 1), min(columns, column + 2)):
+            for near_row in range(max(0, row - 1), min(rows, row + 2)):
+                box = window_box((near_column, near_row), die, grid)
+                if box[0] <= x < box[2] and box[1] <= y < box[3]:
+                    counts[(near_column, near_row)] = counts.get((near_column, near_row), 0) + 1
+    return counts
+
+
+def draws_for_all(missing, rate, chance):
+    """Further draws after which each of `missing` windows, each drawn at `rate` a draw, is reached with `chance`."""
+    return math.ceil(math.log(1 - chance ** (1 / missing)) / math.log(1 - rate))
+
+
 def window_box(window, die, grid):
     _, _, pitch_x, pitch_y = grid
     centre_x = die[0] + (window[0] + 0.5) * pitch_x
@@ -245,6 +312,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF file of the macros (repeat for several): sort the windows, and those never reached, "
                              "by their cover")
+    parser.add_argument("--cells", action="store_true",
+                        help="sort the windows by the logic cells placed in them (needs --lef), and project further "
+                             "draws for the windows that hold none")
     parser.add_argument("draws", nargs="+", help="sign-off output folders of --only drc runs")
     args = parser.parse_args()
 
@@ -256,6 +326,9 @@ def main():
               f"= {columns * rows} windows of {WINDOW_UM:g} um at a pitch of {pitch_x:.4f} x {pitch_y:.4f} um")
 
         macros = read_macros(args.def_file, args.lef) if args.lef else []
+        if args.cells and not args.lef:
+            raise Failure("--cells needs --lef, to leave the macros out")
+        cells = cells_by_window(read_cells(args.def_file, block_masters(args.lef)), die, grid) if args.cells else {}
         union = set()
         reached = {}
         with ProcessPoolExecutor(max_workers=args.jobs) as pool:
@@ -306,6 +379,29 @@ def main():
             print(f"{kind}: {len(windows)} windows, {len(never)} never reached")
             if never and kind == "clear of macros":
                 print(wrapped(never))
+    if args.cells:
+        draws = len(args.draws)
+        print(f"windows by the logic cells whose origin lies in them (fill, decap and taps left out), over {draws} draws:")
+        print("    cells        windows  reached  never  draws a window")
+        classes = [("none", 0, 0), ("1 to 100", 1, 100), ("101 to 200", 101, 200), ("over 200", 201, math.inf)]
+        for label, low, high in classes:
+            windows = [(column, row) for column in range(columns) for row in range(rows)
+                       if low <= cells.get((column, row), 0) <= high]
+            never = [window for window in windows if window in missing]
+            mean = sum(reached.get(window, 0) for window in windows) / len(windows) if windows else 0.0
+            print(f"    {label:12s} {len(windows):7d} {len(windows) - len(never):8d} {len(never):6d}  {mean:.2f}")
+        empty = [(column, row) for column in range(columns) for row in range(rows) if not cells.get((column, row))]
+        never = [window for window in empty if window in missing]
+        rate = sum(reached.get(window, 0) for window in empty) / len(empty) / draws if empty else 0.0
+        if never and rate == 0:
+            print(f"no window without a logic cell was drawn, so no rate is projected for the {len(never)} never reached")
+        elif never:
+            print(f"windows with no logic cell were drawn at {100 * rate:.2f}% a draw on average; "
+                  f"if each of the {len(never)} never reached were drawn at that rate:")
+            for further in (10, 40, 100):
+                print(f"    {further} further draws would reach about {len(never) * (1 - (1 - rate) ** further):.1f} of them")
+            print(f"    every one of them would be reached with a chance of 95% after {draws_for_all(len(never), rate, 0.95)} "
+                  f"further draws")
 
 
 if __name__ == "__main__":
