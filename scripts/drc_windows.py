@@ -328,7 +328,7 @@ def main():
         macros = read_macros(args.def_file, args.lef) if args.lef else []
         if args.cells and not args.lef:
             raise Failure("--cells needs --lef, to leave the macros out")
-        cells = cells_by_window(read_cells(args.def_file, block_masters(args.lef)), die, grid) if args.cells else {}
+        logic = cells_by_window(read_cells(args.def_file, block_masters(args.lef)), die, grid) if args.cells else {}
         union = set()
         reached = {}
         with ProcessPoolExecutor(max_workers=args.jobs) as pool:
@@ -386,11 +386,11 @@ def main():
         classes = [("none", 0, 0), ("1 to 100", 1, 100), ("101 to 200", 101, 200), ("over 200", 201, math.inf)]
         for label, low, high in classes:
             windows = [(column, row) for column in range(columns) for row in range(rows)
-                       if low <= cells.get((column, row), 0) <= high]
+                       if low <= logic.get((column, row), 0) <= high]
             never = [window for window in windows if window in missing]
             mean = sum(reached.get(window, 0) for window in windows) / len(windows) if windows else 0.0
             print(f"    {label:12s} {len(windows):7d} {len(windows) - len(never):8d} {len(never):6d}  {mean:.2f}")
-        empty = [(column, row) for column in range(columns) for row in range(rows) if not cells.get((column, row))]
+        empty = [(column, row) for column in range(columns) for row in range(rows) if not logic.get((column, row))]
         never = [window for window in empty if window in missing]
         rate = sum(reached.get(window, 0) for window in empty) / len(empty) / draws if empty else 0.0
         if never and rate == 0:
