@@ -279,13 +279,13 @@ Seeds 2 to 43 were drawn three at a time, each as::
 
     signoff run signoff/luverne_dof.toml --only drc --seed N -j 4 --out build/signoff/l9_drc_seedN
 
-and took 1,174 to 1,798 s. Seeds 44 to 78 were drawn five at a time with ``-j 3`` in the same command, so
-that the machine's 15 cores were all in use, and took 1,767 to 2,290 s. The draw without a seed is that of run
+and took 1,174 to 1,798 s. Seeds 44 to 118 were drawn five at a time with ``-j 3`` in the same command, so
+that the machine's 15 cores were all in use, and took 1,547 to 2,290 s. The draw without a seed is that of run
 ``full10``. The windows were counted on the lattice of the L8 record with::
 
-    scripts/drc_windows.py --def build/pnr/final/luverne_dof.def --map --counts \
+    scripts/drc_windows.py --def build/pnr/final/luverne_dof.def --map --counts --cells \
         --lef build/kit/fakeram_256x64.lef build/signoff/luverne_dof \
-        build/signoff/l9_drc_seed2 build/signoff/l9_drc_seed3 ... build/signoff/l9_drc_seed78
+        build/signoff/l9_drc_seed2 build/signoff/l9_drc_seed3 ... build/signoff/l9_drc_seed118
 
 Every draw passed with no judged marker. The stock markers were counted by the deck and not judged.
 
@@ -687,44 +687,264 @@ Every draw passed with no judged marker. The stock markers were counted by the d
      - 36,505
      - 0
      - 330
+   * - seed 79
+     - PASS, 0 markers
+     - 36,473
+     - 1
+     - 331
+   * - seed 80
+     - PASS, 0 markers
+     - 37,611
+     - 0
+     - 331
+   * - seed 81
+     - PASS, 0 markers
+     - 37,121
+     - 1
+     - 332
+   * - seed 82
+     - PASS, 0 markers
+     - 38,165
+     - 0
+     - 332
+   * - seed 83
+     - PASS, 0 markers
+     - 35,442
+     - 1
+     - 333
+   * - seed 84
+     - PASS, 0 markers
+     - 37,344
+     - 0
+     - 333
+   * - seed 85
+     - PASS, 0 markers
+     - 36,988
+     - 0
+     - 333
+   * - seed 86
+     - PASS, 0 markers
+     - 36,354
+     - 0
+     - 333
+   * - seed 87
+     - PASS, 0 markers
+     - 36,486
+     - 0
+     - 333
+   * - seed 88
+     - PASS, 0 markers
+     - 36,559
+     - 1
+     - 334
+   * - seed 89
+     - PASS, 0 markers
+     - 36,470
+     - 1
+     - 335
+   * - seed 90
+     - PASS, 0 markers
+     - 37,031
+     - 1
+     - 336
+   * - seed 91
+     - PASS, 0 markers
+     - 35,508
+     - 1
+     - 337
+   * - seed 92
+     - PASS, 0 markers
+     - 34,082
+     - 2
+     - 339
+   * - seed 93
+     - PASS, 0 markers
+     - 35,747
+     - 1
+     - 340
+   * - seed 94
+     - PASS, 0 markers
+     - 36,512
+     - 0
+     - 340
+   * - seed 95
+     - PASS, 0 markers
+     - 36,792
+     - 0
+     - 340
+   * - seed 96
+     - PASS, 0 markers
+     - 37,388
+     - 1
+     - 341
+   * - seed 97
+     - PASS, 0 markers
+     - 36,550
+     - 0
+     - 341
+   * - seed 98
+     - PASS, 0 markers
+     - 36,348
+     - 2
+     - 343
+   * - seed 99
+     - PASS, 0 markers
+     - 36,397
+     - 1
+     - 344
+   * - seed 100
+     - PASS, 0 markers
+     - 36,849
+     - 1
+     - 345
+   * - seed 101
+     - PASS, 0 markers
+     - 38,188
+     - 0
+     - 345
+   * - seed 102
+     - PASS, 0 markers
+     - 37,143
+     - 0
+     - 345
+   * - seed 103
+     - PASS, 0 markers
+     - 37,272
+     - 1
+     - 346
+   * - seed 104
+     - PASS, 0 markers
+     - 36,955
+     - 1
+     - 347
+   * - seed 105
+     - PASS, 0 markers
+     - 37,184
+     - 1
+     - 348
+   * - seed 106
+     - PASS, 0 markers
+     - 35,359
+     - 0
+     - 348
+   * - seed 107
+     - PASS, 0 markers
+     - 36,506
+     - 1
+     - 349
+   * - seed 108
+     - PASS, 0 markers
+     - 37,979
+     - 1
+     - 350
+   * - seed 109
+     - PASS, 0 markers
+     - 36,899
+     - 0
+     - 350
+   * - seed 110
+     - PASS, 0 markers
+     - 36,330
+     - 1
+     - 351
+   * - seed 111
+     - PASS, 0 markers
+     - 36,564
+     - 0
+     - 351
+   * - seed 112
+     - PASS, 0 markers
+     - 36,326
+     - 0
+     - 351
+   * - seed 113
+     - PASS, 0 markers
+     - 39,040
+     - 0
+     - 351
+   * - seed 114
+     - PASS, 0 markers
+     - 36,231
+     - 0
+     - 351
+   * - seed 115
+     - PASS, 0 markers
+     - 36,911
+     - 0
+     - 351
+   * - seed 116
+     - PASS, 0 markers
+     - 36,906
+     - 0
+     - 351
+   * - seed 117
+     - PASS, 0 markers
+     - 38,081
+     - 1
+     - 352
+   * - seed 118
+     - PASS, 0 markers
+     - 38,002
+     - 2
+     - 354
 
-The 78 draws together reached 330 of the 378 windows, and the union did not settle. The stop rule of three
-draws in a row that add nothing first held at seeds 41 to 43, but the five draws with seeds 44 to 48, which
-had started before that count, added 10 windows. Seeds 57 to 62 then added none six times in a row, and seed
-63 added one. Of the ten draws with seeds 64 to 73, six added one to three windows each, 8 in all, and the last
-five (seeds 74 to 78) added none, so seeds 73 to 78 again added nothing six times in a row. After seeds 57 to
-62 such a run was followed by further windows, so it is no sign here that the union is complete. Drawing was
-stopped after seed 78 for the session's time. The map gives the number of draws that reached each window (``.`` none, ``+`` ten
-or more), top row first::
 
-           0         1         2      
-    row 13 1.++.1.4+7...7+3.22511..121
-    row 12 12++2.15++22.+++..1++2..321
-    row 11 ..++.123++211+++.24++21.2++
-    row 10 1.++...5++...+++3..++..18++
-    row  9 13++521+++1..+++232++416+++
-    row  8 22++2.3+++.11+++.12++21++++
-    row  7 42++21.8++.21+++.2.++61++++
-    row  6 1.++5.1129122+++112++12++++
-    row  5 21++421+++...+++222++4.++++
-    row  4 8+++++++++++++++++++++++++9
-    row  3 4++++++++++++++++++++++++++
+The 118 draws together reached 354 of the 378 windows, and the union did not settle. The stop rule of three
+draws in a row that add nothing first held at seeds 41 to 43, but seeds 44 to 48 added 10 windows. Six draws
+in a row added nothing at seeds 57 to 62 and again at 73 to 78, and seeds 79 to 110 then added 17 windows.
+Seeds 111 to 116 added nothing six times in a row a third time, and seeds 117 and 118 added 3. A run of six
+empty draws is thus no sign here that the union is complete. The map gives the number of draws that reached
+each window (``.`` none, ``+`` ten or more), top row first::
+
+           0         1         2
+    row 13 11++3115++1..9+63225111.231
+    row 12 12++221+++231+++1.1++4.2521
+    row 11 ..++.135++312+++.24++2144++
+    row 10 21++.1.+++21.+++3.2++..1+++
+    row  9 14++621+++1.3+++234++429+++
+    row  8 23++313+++112+++.14++42++++
+    row  7 44++32.+++.21+++12.++62++++
+    row  6 11++5.135+123+++122++12++++
+    row  5 22++631+++11.+++436++5.++++
+    row  4 +++++++++++++++++++++++++++
+    row  3 8++++++++++++++++++++++++++
     row  2 +++++++++++++++++++++++++++
-    row  1 +++++++++++++++8++++++++++.
-    row  0 48+++++++++++++1.+++++++++2
+    row  1 ++++++++++++++++++++++++++1
+    row  0 5++++++++++++++1.+++++++++4
 
-Rows 0 to 4, below the SRAM band, were reached nearly everywhere and mostly ten times or more. In the band
-(rows 5 to 13) some columns were reached mostly ten times or more and the others mostly a few times or not at
-all, so further draws add windows there slowly. The 48 windows never reached were not checked on
-L9: 22 of the 48 that lie wholly over SRAM macros, 24 of the 132 that lie partly over them, and 2 of the 198
-clear of them (c16r00 and c26r01, both on the die's edge). They are::
+The 24 windows never reached were not checked on L9: 11 of the 48 that lie wholly over SRAM macros, 12 of the
+132 that lie partly over them, and 1 of the 198 clear of them (c16r00, on the die's bottom edge). They are::
 
-    c00r11 c01r06 c01r10 c01r11 c01r13 c04r10 c04r11 c04r13 c05r06 c05r08 c05r10 c05r12
-    c06r07 c06r10 c06r13 c10r05 c10r07 c10r08 c10r10 c10r13 c11r05 c11r09 c11r10 c11r13
-    c12r05 c12r09 c12r10 c12r12 c12r13 c16r00 c16r07 c16r08 c16r11 c16r12 c16r13 c17r10
-    c17r12 c18r07 c18r10 c21r10 c22r05 c22r10 c22r12 c22r13 c23r11 c23r12 c23r13 c26r01
+    c00r11 c01r11 c04r10 c04r11 c05r06 c06r07 c06r10 c10r07 c11r09 c11r13 c12r05 c12r10
+    c12r13 c16r00 c16r08 c16r11 c17r10 c17r12 c18r07 c21r10 c22r05 c22r10 c22r12 c23r13
 
-The windows over the SRAMs hold the via stacks of the power grid's SRAM part, where the L3 to L6 records
-above found the deck's markers of earlier layouts. The grid script is unchanged since L6, and every window of
-L9 that the draws reached over the SRAMs (26 wholly and 108 partly over them) passed. The unreached windows
-were not checked by any other means.
+What the draws favour
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``--cells`` the script sorts the windows by the logic cells whose origin lies in them, leaving out the
+SRAMs, fill, decap and taps. Over the 118 draws it printed::
+
+    cells        windows  reached  never  draws a window
+    none             126      102     24  1.79
+    1 to 100          23       23      0  8.00
+    101 to 200        32       32      0  19.81
+    over 200         197      197      0  40.23
+
+The draws follow the logic: a window with over 200 cells was reached in about a third of the draws, and one
+with none in 1.5% of them. Every window that holds a logic cell has been reached, and each of the 24 never
+reached holds none, c16r00 included (fill and taps only). If each of the 24 were drawn at the mean rate of the
+windows without logic, 1.51% a draw, the script projects that 40 further draws would reach about 11 of them,
+100 about 19, and that 404 further draws would be needed for all of them to be reached with a chance of 95%.
+The same projection from the first 78 draws (the draw of ``full10`` and seeds 2 to 78) gave 1.52% a draw and
+about 21.5 of the 47 windows without logic then unreached in 40 further draws; seeds 79 to 118 reached 23 of
+them. Were every window without logic drawn at the mean rate, about 21 of the 126 would still be unreached
+after 118 draws, against the 24 found, so some are drawn less often than the mean and the 404 draws are a
+lower bound. At five draws each 31 minutes or so on this machine, 404 draws would take about 42 hours.
+
+Drawing was stopped after seed 118 for the session's time. The union is recorded as not settled: neither
+stop rule of the release's DRC item, a union of every window or further draws that add none, has been met,
+and by the projection above neither will be met in the draws that a working session allows. The windows over
+the SRAMs hold the via stacks of the power grid's SRAM part, where the L3 to L6 records above found the deck's
+markers of earlier layouts. The grid script is unchanged since L6, and every window of L9 that the draws
+reached over the SRAMs (37 wholly and 120 partly over them) passed. The unreached windows were not checked by
+any other means.
