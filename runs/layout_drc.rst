@@ -922,7 +922,13 @@ What the draws favour
 ~~~~~~~~~~~~~~~~~~~~~
 
 With ``--cells`` the script sorts the windows by the logic cells whose origin lies in them, leaving out the
-SRAMs, fill, decap and taps. Over the 118 draws it printed::
+SRAMs, fill, decap and taps. It stops on a DEF whose components it cannot all read and place: given a copy of
+the final DEF whose COMPONENTS count was raised by one, and one with a filler made UNPLACED, it printed::
+
+    drc_windows: /tmp/bad/count.def: COMPONENTS declares 156673 components and holds 156672
+    drc_windows: /tmp/bad/unplaced.def: component without a placement: - FILLER_0_1007 DECAPx10_ASAP7_75t_SL + SOURCE DIST + UNPLACED
+
+Over the 118 draws it printed::
 
     cells        windows  reached  never  draws a window
     none             126      102     24  1.79
