@@ -276,10 +276,11 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - 0 deck markers
      - 23,330
    * - drc9
-     - the deck's draws with seeds 2 to 118 on L9 (``--only drc``), counted with the draw of ``full10``
-       (``layout_drc.rst``): each passed, and together they reached 354 of the 378 windows. Runs of six draws
-       that added nothing (seeds 57 to 62, 73 to 78, 111 to 116) were each followed by draws that added
-       windows; the 24 never reached hold no logic cell, and the union is not taken as settled
+     - the deck's draws with seeds 2 to 163 on L9 (``--only drc``), counted with the draw of ``full10``
+       (``layout_drc.rst``): each passed, and together they reached 368 of the 378 windows. Runs of six to
+       nine draws that added nothing (seeds 57 to 62, 73 to 78, 111 to 116, 139 to 147) were each followed by
+       draws that added windows, and the last eight (156 to 163) added none; the 10 never reached hold no
+       logic cell and lie over the SRAMs, and the union is not taken as settled
      - sign-off (deck)
      - n/a
      - n/a

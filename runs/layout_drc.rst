@@ -279,13 +279,13 @@ Seeds 2 to 43 were drawn three at a time, each as::
 
     signoff run signoff/luverne_dof.toml --only drc --seed N -j 4 --out build/signoff/l9_drc_seedN
 
-and took 1,174 to 1,798 s. Seeds 44 to 118 were drawn five at a time with ``-j 3`` in the same command, so
-that the machine's 15 cores were all in use, and took 1,547 to 2,290 s. The draw without a seed is that of run
+and took 1,174 to 1,798 s. Seeds 44 to 163 were drawn five at a time with ``-j 3`` in the same command, so
+that the machine's 15 cores were all in use, and took 1,546 to 2,290 s. The draw without a seed is that of run
 ``full10``. The windows were counted on the lattice of the L8 record with::
 
     scripts/drc_windows.py --def build/pnr/final/luverne_dof.def --map --counts --cells \
         --lef build/kit/fakeram_256x64.lef build/signoff/luverne_dof \
-        build/signoff/l9_drc_seed2 build/signoff/l9_drc_seed3 ... build/signoff/l9_drc_seed118
+        build/signoff/l9_drc_seed2 build/signoff/l9_drc_seed3 ... build/signoff/l9_drc_seed163
 
 Every draw passed with no judged marker. The stock markers were counted by the deck and not judged.
 
@@ -887,36 +887,262 @@ Every draw passed with no judged marker. The stock markers were counted by the d
      - 38,002
      - 2
      - 354
+   * - seed 119
+     - PASS, 0 markers
+     - 37,139
+     - 1
+     - 355
+   * - seed 120
+     - PASS, 0 markers
+     - 36,719
+     - 0
+     - 355
+   * - seed 121
+     - PASS, 0 markers
+     - 36,337
+     - 0
+     - 355
+   * - seed 122
+     - PASS, 0 markers
+     - 37,962
+     - 1
+     - 356
+   * - seed 123
+     - PASS, 0 markers
+     - 35,969
+     - 0
+     - 356
+   * - seed 124
+     - PASS, 0 markers
+     - 35,061
+     - 0
+     - 356
+   * - seed 125
+     - PASS, 0 markers
+     - 36,405
+     - 1
+     - 357
+   * - seed 126
+     - PASS, 0 markers
+     - 36,779
+     - 1
+     - 358
+   * - seed 127
+     - PASS, 0 markers
+     - 36,843
+     - 1
+     - 359
+   * - seed 128
+     - PASS, 0 markers
+     - 36,157
+     - 0
+     - 359
+   * - seed 129
+     - PASS, 0 markers
+     - 36,098
+     - 0
+     - 359
+   * - seed 130
+     - PASS, 0 markers
+     - 35,874
+     - 0
+     - 359
+   * - seed 131
+     - PASS, 0 markers
+     - 35,352
+     - 0
+     - 359
+   * - seed 132
+     - PASS, 0 markers
+     - 36,871
+     - 0
+     - 359
+   * - seed 133
+     - PASS, 0 markers
+     - 36,017
+     - 1
+     - 360
+   * - seed 134
+     - PASS, 0 markers
+     - 36,707
+     - 1
+     - 361
+   * - seed 135
+     - PASS, 0 markers
+     - 36,232
+     - 0
+     - 361
+   * - seed 136
+     - PASS, 0 markers
+     - 37,656
+     - 0
+     - 361
+   * - seed 137
+     - PASS, 0 markers
+     - 36,981
+     - 1
+     - 362
+   * - seed 138
+     - PASS, 0 markers
+     - 36,128
+     - 1
+     - 363
+   * - seed 139
+     - PASS, 0 markers
+     - 35,820
+     - 0
+     - 363
+   * - seed 140
+     - PASS, 0 markers
+     - 36,491
+     - 0
+     - 363
+   * - seed 141
+     - PASS, 0 markers
+     - 37,389
+     - 0
+     - 363
+   * - seed 142
+     - PASS, 0 markers
+     - 36,387
+     - 0
+     - 363
+   * - seed 143
+     - PASS, 0 markers
+     - 38,555
+     - 0
+     - 363
+   * - seed 144
+     - PASS, 0 markers
+     - 38,083
+     - 0
+     - 363
+   * - seed 145
+     - PASS, 0 markers
+     - 35,180
+     - 0
+     - 363
+   * - seed 146
+     - PASS, 0 markers
+     - 37,475
+     - 0
+     - 363
+   * - seed 147
+     - PASS, 0 markers
+     - 38,574
+     - 0
+     - 363
+   * - seed 148
+     - PASS, 0 markers
+     - 36,374
+     - 1
+     - 364
+   * - seed 149
+     - PASS, 0 markers
+     - 37,184
+     - 0
+     - 364
+   * - seed 150
+     - PASS, 0 markers
+     - 35,546
+     - 0
+     - 364
+   * - seed 151
+     - PASS, 0 markers
+     - 37,538
+     - 0
+     - 364
+   * - seed 152
+     - PASS, 0 markers
+     - 35,772
+     - 0
+     - 364
+   * - seed 153
+     - PASS, 0 markers
+     - 36,828
+     - 1
+     - 365
+   * - seed 154
+     - PASS, 0 markers
+     - 36,598
+     - 2
+     - 367
+   * - seed 155
+     - PASS, 0 markers
+     - 37,595
+     - 1
+     - 368
+   * - seed 156
+     - PASS, 0 markers
+     - 34,622
+     - 0
+     - 368
+   * - seed 157
+     - PASS, 0 markers
+     - 37,193
+     - 0
+     - 368
+   * - seed 158
+     - PASS, 0 markers
+     - 36,808
+     - 0
+     - 368
+   * - seed 159
+     - PASS, 0 markers
+     - 36,746
+     - 0
+     - 368
+   * - seed 160
+     - PASS, 0 markers
+     - 36,656
+     - 0
+     - 368
+   * - seed 161
+     - PASS, 0 markers
+     - 37,314
+     - 0
+     - 368
+   * - seed 162
+     - PASS, 0 markers
+     - 36,047
+     - 0
+     - 368
+   * - seed 163
+     - PASS, 0 markers
+     - 37,021
+     - 0
+     - 368
 
 
-The 118 draws together reached 354 of the 378 windows, and the union did not settle. The stop rule of three
+The 163 draws together reached 368 of the 378 windows, and the union did not settle. The stop rule of three
 draws in a row that add nothing first held at seeds 41 to 43, but seeds 44 to 48 added 10 windows. Six draws
 in a row added nothing at seeds 57 to 62 and again at 73 to 78, and seeds 79 to 110 then added 17 windows.
-Seeds 111 to 116 added nothing six times in a row a third time, and seeds 117 and 118 added 3. A run of six
-empty draws is thus no sign here that the union is complete. The map gives the number of draws that reached
-each window (``.`` none, ``+`` ten or more), top row first::
+Seeds 111 to 116 added nothing six times in a row a third time, and seeds 117 and 118 added 3. Nine draws in a
+row, seeds 139 to 147, added nothing, and seeds 148 to 155 then added 6. The last eight draws, seeds 156 to
+163, added none. A run of empty draws is thus no sign here that the union is complete. The map gives the
+number of draws that reached each window (``.`` none, ``+`` ten or more), top row first::
 
            0         1         2
-    row 13 11++3115++1..9+63225111.231
-    row 12 12++221+++231+++1.1++4.2521
-    row 11 ..++.135++312+++.24++2144++
-    row 10 21++.1.+++21.+++3.2++..1+++
-    row  9 14++621+++1.3+++234++429+++
-    row  8 23++313+++112+++.14++42++++
-    row  7 44++32.+++.21+++12.++62++++
-    row  6 11++5.135+123+++122++12++++
-    row  5 22++631+++11.+++436++5.++++
+    row 13 54++3127++11.++63335122.331
+    row 12 14++331+++331+++213++512621
+    row 11 .3++.256++432+++.38++4244++
+    row 10 21++24.+++411+++3.2++112+++
+    row  9 14+++22+++213+++347++54++++
+    row  8 25++413+++113+++215++62++++
+    row  7 56++63.+++221+++12.++62++++
+    row  6 13++51237+124+++223++23++++
+    row  5 42++633+++221+++437++9.++++
     row  4 +++++++++++++++++++++++++++
-    row  3 8++++++++++++++++++++++++++
+    row  3 +++++++++++++++++++++++++++
     row  2 +++++++++++++++++++++++++++
-    row  1 ++++++++++++++++++++++++++1
-    row  0 5++++++++++++++1.+++++++++4
+    row  1 ++++++++++++++++++++++++++2
+    row  0 6++++++++++++++21+++++++++6
 
-The 24 windows never reached were not checked on L9: 11 of the 48 that lie wholly over SRAM macros, 12 of the
-132 that lie partly over them, and 1 of the 198 clear of them (c16r00, on the die's bottom edge). They are::
+The 10 windows never reached were not checked on L9: 4 of the 48 that lie wholly over SRAM macros and 6 of the
+132 that lie partly over them. Every window clear of the macros was reached, c16r00 on the die's bottom edge
+among them (at seed 153). The 10 are::
 
-    c00r11 c01r11 c04r10 c04r11 c05r06 c06r07 c06r10 c10r07 c11r09 c11r13 c12r05 c12r10
-    c12r13 c16r00 c16r08 c16r11 c17r10 c17r12 c18r07 c21r10 c22r05 c22r10 c22r12 c23r13
+    c00r11 c04r11 c06r07 c06r10 c12r13 c16r11 c17r10 c18r07 c22r05 c23r13
 
 What the draws favour
 ~~~~~~~~~~~~~~~~~~~~~
@@ -928,29 +1154,29 @@ the final DEF whose COMPONENTS count was raised by one, and one with a filler ma
     drc_windows: /tmp/bad/count.def: COMPONENTS declares 156673 components and holds 156672
     drc_windows: /tmp/bad/unplaced.def: component without a placement: - FILLER_0_1007 DECAPx10_ASAP7_75t_SL + SOURCE DIST + UNPLACED
 
-Over the 118 draws it printed::
+Over the 163 draws it printed::
 
     cells        windows  reached  never  draws a window
-    none             126      102     24  1.79
-    1 to 100          23       23      0  8.00
-    101 to 200        32       32      0  19.81
-    over 200         197      197      0  40.23
+    none             126      116     10  2.65
+    1 to 100          23       23      0  10.74
+    101 to 200        32       32      0  26.78
+    over 200         197      197      0  55.58
 
 The draws follow the logic: a window with over 200 cells was reached in about a third of the draws, and one
-with none in 1.5% of them. Every window that holds a logic cell has been reached, and each of the 24 never
-reached holds none, c16r00 included (fill and taps only). If each of the 24 were drawn at the mean rate of the
-windows without logic, 1.51% a draw, the script projects that 40 further draws would reach about 11 of them,
-100 about 19, and that 404 further draws would be needed for all of them to be reached with a chance of 95%.
-The same projection from the first 78 draws (the draw of ``full10`` and seeds 2 to 78) gave 1.52% a draw and
-about 21.5 of the 47 windows without logic then unreached in 40 further draws; seeds 79 to 118 reached 23 of
-them. Were every window without logic drawn at the mean rate, about 21 of the 126 would still be unreached
-after 118 draws, against the 24 found, so some are drawn less often than the mean and the 404 draws are a
-lower bound. At five draws each 31 minutes or so on this machine, 404 draws would take about 42 hours.
+with none in 1.6% of them. Every window that holds a logic cell has been reached, and each of the 10 never
+reached holds none. After 118 draws the script projected that 40 further draws would reach about 11 of the 24
+windows then unreached, and 100 about 19; the 45 draws of seeds 119 to 163 reached 14 of them. From the 163
+draws, at the mean rate of the windows without logic, 1.63% a draw, it projects that 40 further draws would
+reach about 4.8 of the 10, 100 about 8.1, and that 322 further draws would be needed for all of them to be
+reached with a chance of 95%. Were every window without logic drawn at the mean rate, about 9 of the 126
+would still be unreached after 163 draws, against the 10 found; a window drawn less often than the mean needs
+more draws, so the 322 are a lower bound. At five draws each 31 minutes or so on this machine, 322 draws would
+take about 33 hours.
 
-Drawing was stopped after seed 118 for the session's time. The union is recorded as not settled: neither
+Drawing was stopped after seed 163 for the session's time. The union is recorded as not settled: neither
 stop rule of the release's DRC item, a union of every window or further draws that add none, has been met,
 and by the projection above neither will be met in the draws that a working session allows. The windows over
 the SRAMs hold the via stacks of the power grid's SRAM part, where the L3 to L6 records above found the deck's
 markers of earlier layouts. The grid script is unchanged since L6, and every window of L9 that the draws
-reached over the SRAMs (37 wholly and 120 partly over them) passed. The unreached windows were not checked by
-any other means.
+reached over the SRAMs (44 wholly and 126 partly over them) passed. The 10 unreached windows were not checked
+by any other means.
