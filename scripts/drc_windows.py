@@ -296,6 +296,40 @@ def name(window):
     return f"c{window[0]:02d}r{window[1]:02d}"
 
 
+def read_names(path, grid):
+    """Window names, such as c06r07, one or more a line; # starts a comment."""
+    columns, rows, _, _ = grid
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise Failure(f"{path}: {error.strerror}")
+    windows = set()
+    for number, line in enumerate(text.splitlines(), 1):
+        for word in line.split("#", 1)[0].split():
+            match = re.fullmatch(r"c(\d{2})r(\d{2})", word)
+            if not match:
+                raise Failure(f"{path}:{number}: '{word}' is not a window name such as c06r07")
+            window = (int(match.group(1)), int(match.group(2)))
+            if not (window[0] < columns and window[1] < rows):
+                raise Failure(f"{path}:{number}: {word} lies off the die ({columns} columns, {rows} rows)")
+            windows.add(window)
+    if not windows:
+        raise Failure(f"{path}: no window name")
+    return windows
+
+
+def cut_windows(folder, expect, die, grid, pool):
+    """Windows whose files the deck of a draw has written, which may still run: no verdict is read."""
+    folder = Path(folder)
+    files = window_files(folder)
+    if len(files) != expect:
+        raise Failure(f"{folder}: {len(files)} window files in drc/, not the {expect} of a draw")
+    places = list(pool.map(place, files, [die] * len(files), [grid] * len(files)))
+    if len(set(places)) != len(places):
+        raise Failure(f"{folder}: two window files sit on one window")
+    return set(places)
+
+
 def wrapped(windows, indent="    ", per_line=12):
     names = [name(window) for window in sorted(windows)]
     return "\n".join(indent + " ".join(names[start:start + per_line]) for start in range(0, len(names), per_line))
@@ -315,8 +349,18 @@ def main():
     parser.add_argument("--cells", action="store_true",
                         help="sort the windows by the logic cells placed in them (needs --lef), and project further "
                              "draws for the windows that hold none")
+    parser.add_argument("--cut", type=int, metavar="N",
+                        help="only say which windows each draw's deck has cut, N of them, while it may still run; "
+                             "prints no verdict and no union")
+    parser.add_argument("--among", metavar="FILE",
+                        help="with --cut: window names; print which of them each draw cut")
     parser.add_argument("draws", nargs="+", help="sign-off output folders of --only drc runs")
     args = parser.parse_args()
+    if args.among and args.cut is None:
+        parser.error("--among needs --cut")
+    if args.cut is not None:
+        cut_main(args)
+        return
 
     try:
         die = read_die(args.def_file)
@@ -402,6 +446,25 @@ def main():
                 print(f"    {further} further draws would reach about {len(never) * (1 - (1 - rate) ** further):.1f} of them")
             print(f"    every one of them would be reached with a chance of 95% after {draws_for_all(len(never), rate, 0.95)} "
                   f"further draws")
+
+
+def cut_main(args):
+    try:
+        die = read_die(args.def_file)
+        grid = lattice(die)
+        wanted = read_names(args.among, grid) if args.among else None
+        with ProcessPoolExecutor(max_workers=args.jobs) as pool:
+            for folder in args.draws:
+                windows = cut_windows(folder, args.cut, die, grid, pool)
+                line = f"{folder}: {len(windows)} windows cut, deck not judged here"
+                if wanted is not None:
+                    hits = sorted(windows & wanted)
+                    line += f"; {len(hits)} of the {len(wanted)} listed: {' '.join(name(w) for w in hits) or 'none'}"
+                print(line)
+                if args.list:
+                    print(wrapped(windows))
+    except Failure as error:
+        sys.exit(f"drc_windows: {error}")
 
 
 if __name__ == "__main__":
