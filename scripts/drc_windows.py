@@ -354,10 +354,18 @@ def main():
                              "prints no verdict and no union")
     parser.add_argument("--among", metavar="FILE",
                         help="with --cut: window names; print which of them each draw cut")
+    parser.add_argument("--earlier-unreached", metavar="FILE",
+                        help="window names that earlier draws, whose folders are not read, left unreached; the union "
+                             "starts from every other window")
+    parser.add_argument("--earlier-draws", type=int, metavar="N", help="with --earlier-unreached: how many draws those were")
     parser.add_argument("draws", nargs="+", help="sign-off output folders of --only drc runs")
     args = parser.parse_args()
     if args.among and args.cut is None:
         parser.error("--among needs --cut")
+    if (args.earlier_unreached is None) != (args.earlier_draws is None):
+        parser.error("--earlier-unreached and --earlier-draws go together")
+    if args.earlier_unreached and (args.counts or args.cells or args.cut is not None):
+        parser.error("--earlier-unreached takes no --counts, --cells or --cut, which count only the folders read")
     if args.cut is not None:
         cut_main(args)
         return
@@ -375,6 +383,11 @@ def main():
         logic = cells_by_window(read_cells(args.def_file, block_masters(args.lef)), die, grid) if args.cells else {}
         union = set()
         reached = {}
+        if args.earlier_unreached:
+            every = {(column, row) for column in range(columns) for row in range(rows)}
+            union = every - read_names(args.earlier_unreached, grid)
+            print(f"{args.earlier_draws} earlier draws, folders not read: {len(union)} windows reached, "
+                  f"{columns * rows - len(union)} unreached")
         with ProcessPoolExecutor(max_workers=args.jobs) as pool:
             for folder in args.draws:
                 verdict, windows = read_draw(folder, die, grid, pool)
