@@ -276,11 +276,10 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - 0 deck markers
      - 23,330
    * - drc9
-     - the deck's draws with seeds 2 to 163 on L9 (``--only drc``), counted with the draw of ``full10``
-       (``layout_drc.rst``): each passed, and together they reached 368 of the 378 windows. Runs of six to
-       nine draws that added nothing (seeds 57 to 62, 73 to 78, 111 to 116, 139 to 147) were each followed by
-       draws that added windows, and the last eight (156 to 163) added none; the 10 never reached hold no
-       logic cell and lie over the SRAMs, and the union is not taken as settled
+     - the deck's draws on L9 (``--only drc``), counted with the draw of ``full10`` (``layout_drc.rst``):
+       seeds 2 to 164 in full, 368 of the 378 windows; then, on the layout rebuilt from the same commit, the
+       nine of seeds 165 to 309 that held a window not yet reached (the others stopped once their windows
+       were known). Each of the 173 draws passed, and together they reached all 378 windows
      - sign-off (deck)
      - n/a
      - n/a
