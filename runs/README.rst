@@ -287,3 +287,15 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,330
+   * - full12
+     - ``make signoff`` on the layout rebuilt from commit ``d12589c`` on a replaced machine: SIGNOFF PASS with
+       29 checks, lock among them (not applicable in full10); setup, hold, port skew 32.2 ps, IR 1.91%, 36,332
+       stock markers and mutants 27 of 30 and 17 of 20 as in full10; own checks pass but the partial-load
+       ratio (54.0%); ``make check-clock`` and ``make check-views`` pass
+     - sign-off
+     - +8.0
+     - 0
+     - +10.4
+     - n/a
+     - 0 deck markers
+     - 23,330
