@@ -4,7 +4,7 @@
 Registers and clock gates belong to the unit their names give, two levels deep with the generate indices
 folded (u_vertical.g_tap[*]). A clock-tree buffer belongs to the clock gate above it, or to the root. Any
 other cell, which synthesis left without a unit in its name, belongs to the unit of the first register it
-feeds. The table is a breakdown for reading, not a check: the ratios themselves come from power_ratios.py.
+feeds. Spare cells form a unit of their own. The table is a breakdown for reading, not a check: the ratios themselves come from power_ratios.py.
 """
 import argparse
 import re
@@ -93,9 +93,11 @@ def main():
                     owner[instance.name] = unit
                     queue.extend((out, unit) for out in outputs[instance.name])
 
-        # registers, gates and macros by name; the rest by the first register they feed
+        # spare cells, registers, gates and macros by name; the rest by the first register they feed
         for instance in netlist.instances:
-            if instance.name not in owner and is_register(instance):
+            if instance.name.startswith("spare_g"):
+                owner[instance.name] = "spare cells"
+            elif instance.name not in owner and is_register(instance):
                 owner[instance.name] = "SRAM" if instance.cell in args.macro else (unit_of(instance.name) or
                                                                                    "top")
         by_name = {instance.name: instance for instance in netlist.instances}

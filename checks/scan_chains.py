@@ -156,6 +156,7 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--shift-pin", default="SI")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare-prefix", default="spare_g")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -172,6 +173,12 @@ def main():
         chained = [name for flops, _ in chains for name in flops]
         if len(chained) != len(set(chained)):
             raise CheckError("a flop lies on two chains")
+
+        # spare flops stay off the chains until an ECO takes one
+        spares = {name for name in scan_flops if name.startswith(args.spare_prefix)}
+        if spares & set(chained):
+            raise CheckError(f"spare flop {sorted(spares & set(chained))[0]} lies on a chain")
+        scan_flops -= spares
         missing = scan_flops - set(chained)
         if missing:
             raise CheckError(f"{len(missing)} of {len(scan_flops)} scan flops are on no chain, "
@@ -191,7 +198,8 @@ def main():
                 handle.write(f"chain {chain} length {len(flops)} invert {invert}: {' '.join(flops)}\n")
         write_bench(output / "scan_shift_tb.sv", chains, cycles, patterns, args)
         print(f"{CHECK}: netlist {args.netlist}, {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
-              f"{len(chained)} of {len(scan_flops)} scan flops chained, {cycles} shift cycles")
+              f"{len(chained)} of {len(scan_flops)} scan flops chained, {len(spares)} spare flops left out, "
+              f"{cycles} shift cycles")
         return 0
 
     return run_check(CHECK, body)

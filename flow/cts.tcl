@@ -44,7 +44,7 @@ estimate_parasitics -placement
 set total 0.0
 set count 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property [get_property $pin instance] ref_name] ne $macro_master} {
+    if {[get_property [get_property $pin instance] ref_name] ne $macro_master && [clock_reached $pin]} {
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
         incr count
     }
@@ -162,7 +162,7 @@ proc tree_register_pins {} {
     set pins {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set master [get_property [get_property $pin instance] ref_name]
-        if {$master ne $::macro_master && ![string match ICG* $master]} {
+        if {$master ne $::macro_master && ![string match ICG* $master] && [clock_reached $pin]} {
             lappend pins $pin
         }
     }

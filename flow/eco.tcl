@@ -25,7 +25,7 @@ set register_pins {}
 set port_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set master [get_property [get_property $pin instance] ref_name]
-    if {$master ne $macro_master && ![string match ICG* $master]} {
+    if {$master ne $macro_master && ![string match ICG* $master] && [clock_reached $pin]} {
         lappend register_pins $pin
     }
 }

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/place.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 read_sdc $::env(PNR_SDC)
 
 # port buffers
@@ -13,6 +14,9 @@ global_placement -timing_driven -density $place_density
 
 # scan chains
 scan_stitch $scan_chains $results/reports/place.scan.rpt
+
+# spare cells
+spare_insert $results/reports/place.spares.rpt
 
 # repair and legalize
 # The functional constraints hold scan_en at 0, and a constant carries no slew, so the repair would see

@@ -238,7 +238,8 @@ proc scan_repeaters {} {
 
 # Reorders each chain behind the clock tree. The flops of one leaf of the tree follow each other, so that
 # few links cross between leaves, where hold buffers would be needed; the leaves and the flops within
-# them keep the serpentine order. Repeaters of the old links that drive nothing any more are removed.
+# them keep the serpentine order. Repeaters of the old links that drive nothing any more are removed, but
+# not the spare cells, whose outputs are open too.
 proc scan_reorder {chains report} {
     set block [ord::get_db_block]
     set row_height [scan_row_height]
@@ -273,7 +274,7 @@ proc scan_reorder {chains report} {
     while {$loose} {
         set loose 0
         foreach inst [$block getInsts] {
-            if {![dict exists $repeaters [[$inst getMaster] getName]]} {
+            if {![dict exists $repeaters [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
                 continue
             }
             set net [[$inst findITerm Y] getNet]

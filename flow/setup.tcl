@@ -34,6 +34,13 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 
 set_dont_use $dont_use
 
+# Spare flops sit behind clock gates whose enables are tied low, so the clock never reaches them and their
+# arrival is infinite. Means of the clock arrival leave such pins out.
+proc clock_reached {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    expr {[string is double -strict $arrival] && abs($arrival) < 1e30}
+}
+
 if {$stage eq "setup"} {
     write_stage
 }

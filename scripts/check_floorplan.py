@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -64,6 +65,28 @@ def read_sizes(lef_paths):
             elif words[:1] == ["END"] and len(words) > 1 and words[1] == macro:
                 macro = None
     return sizes
+
+
+def read_directions(lef_paths):
+    directions = {}
+    for path in lef_paths:
+        macro = None
+        pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+                directions.setdefault(macro, {})
+            elif macro and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif macro and pin and words[:1] == ["DIRECTION"]:
+                directions[macro][pin] = words[1]
+            elif macro and pin and words[:1] == ["USE"] and words[1] in SUPPLY_USES:
+                directions[macro].pop(pin, None)
+                pin = None
+            elif words[:1] == ["END"] and len(words) > 1 and words[1] == macro:
+                macro = None
+    return directions
 
 
 def statements(text, section):
@@ -295,7 +318,7 @@ def check_scan(design, settings, checks):
             drivers[(inst, pin)] = net
     scan_master = re.compile(r"SDFH")
     repeater = re.compile(r"(BUF|INV|HB)")
-    flops = {name for name, c in components.items() if scan_master.match(c["master"])}
+    flops = {name for name, c in components.items() if scan_master.match(c["master"]) and not name.startswith("spare_")}
     plain = [name for name, c in components.items() if re.match(r"(DFF|DHL|DLL)", c["master"])]
     checks.expect(not plain, f"{len(plain)} flops without scan, such as {plain[:3]}")
 
@@ -339,7 +362,97 @@ def check_scan(design, settings, checks):
     missing = len(flops) - len(chained)
     checks.expect(missing == 0, f"{missing} scan flops are in no chain")
     checks.expect(lengths and max(lengths) - min(lengths) <= 1, f"chains are uneven: {min(lengths)} to {max(lengths)} flops")
-    print(f"scan: {len(flops)} flops in {len(lengths)} chains of {min(lengths)} to {max(lengths)}")
+    print(f"scan: {len(flops)} flops in {len(lengths)} chains of {min(lengths)} to {max(lengths)}, spare flops left out")
+
+
+def check_spares(design, settings, sizes, directions, checks):
+    components = design["components"]
+    kinds = (setting(settings, "spare_cells", list) + [setting(settings, "spare_flop"), setting(settings, "spare_clock_gate"),
+             setting(settings, "spare_tie_low"), setting(settings, "spare_tie_high")])
+    per_group = {master: kinds.count(master) for master in kinds}
+    groups = {}
+    for name, component in components.items():
+        match = re.match(r"(spare_g\d+)_", name)
+        if match:
+            groups.setdefault(match.group(1), []).append(name)
+    checks.expect(groups, "no spare cells")
+    for group, names in sorted(groups.items()):
+        held = [components[name]["master"] for name in names]
+        counts = {master: held.count(master) for master in held}
+        checks.expect(counts == per_group, f"{group} holds {sorted(counts.items())}, not one group's cells")
+
+    # inputs tied low in their own group, outputs open, the flop clocked by its group's gate
+    pins_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst.startswith("spare_g"):
+                pins_of.setdefault(inst, {})[pin] = net
+    clock_master = setting(settings, "spare_clock_gate")
+    flop_master = setting(settings, "spare_flop")
+    tie_low = setting(settings, "spare_tie_low")
+    wrong = []
+    for group, names in groups.items():
+        low = f"{group}_low"
+        clock = f"{group}_clock"
+        for name in names:
+            master = components[name]["master"]
+            if master not in directions:
+                raise Failure(f"no LEF pins for {master}")
+            pins = pins_of.get(name, {})
+            for pin, direction in directions[master].items():
+                net = pins.get(pin)
+                if master == tie_low and direction == "OUTPUT":
+                    good = net == low
+                elif master == clock_master and pin == "GCLK" or master == flop_master and pin == "CLK":
+                    good = net == clock
+                elif master == clock_master and pin == "CLK":
+                    good = net is not None
+                elif direction == "OUTPUT":
+                    good = net is None
+                else:
+                    good = net == low
+                if not good:
+                    wrong.append(f"{name}/{pin} on {net}")
+        members = {inst for inst, _ in design["nets"].get(low, [])}
+        checks.expect(members <= set(names), f"{low} reaches cells outside {group}")
+    checks.expect(not wrong, f"{len(wrong)} spare pins are not tied or open as planned, such as {wrong[:3]}")
+
+    # every control register within the distance of a spare of each kind
+    distance = setting(settings, "spare_distance", float)
+    patterns = setting(settings, "spare_control", list)
+
+    def centre(name):
+        component = components[name]
+        width, height = sizes[component["master"]]
+        if component["orient"] in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        return component["x"] + width / 2, component["y"] + height / 2
+
+    spares = {}
+    for group, names in groups.items():
+        for name in names:
+            spares.setdefault(components[name]["master"], []).append(centre(name))
+    registers = [name for name, component in components.items()
+                 if scan_flop(component["master"]) and not name.startswith("spare_")
+                 and any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+    checks.expect(registers, "no control register matches the spare settings")
+    worst = {}
+    for name in registers:
+        x, y = centre(name)
+        for master in per_group:
+            reach = min((abs(x - sx) + abs(y - sy) for sx, sy in spares.get(master, [])), default=float("inf"))
+            if reach > worst.get(master, (-1.0, ""))[0]:
+                worst[master] = (reach, name)
+    for master, (reach, name) in sorted(worst.items()):
+        checks.expect(reach <= distance, f"{name} lies {reach:.1f} um from the nearest spare {master} (limit {distance:g})")
+    farthest = max(worst.values())
+    print(f"spares: {len(groups)} groups of {sum(len(names) for names in groups.values())} cells; "
+          f"{len(registers)} control registers, the farthest {farthest[0]:.1f} um from a spare of some kind "
+          f"({farthest[1]}), limit {distance:g} um")
+
+
+def scan_flop(master):
+    return re.match(r"SDFH", master) is not None
 
 
 def main():
@@ -356,12 +469,14 @@ def main():
         order = [line.split("#")[0].strip() for line in Path(setting(settings, "pin_file")).read_text().splitlines()]
         order = [name for name in order if name]
         sizes = read_sizes(args.lef)
+        directions = read_directions(args.lef)
         design = read_def(args.def_file)
         core = check_outline(design, settings, sizes, checks)
         check_macros(design, settings, sizes, core, checks)
         check_pins(design, settings, order, checks)
         check_layers(design, settings, checks)
         check_scan(design, settings, checks)
+        check_spares(design, settings, sizes, directions, checks)
     except (Failure, OSError, ValueError, KeyError) as error:
         checks.expect(False, f"cannot check: {error}")
     for message in checks.failed:
