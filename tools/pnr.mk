@@ -13,7 +13,7 @@ pnr_common := flow/setup.tcl flow/settings/setup.tcl
 pnr_inputs_setup = $(pnr_common) $(PNR_NETLIST)
 pnr_inputs_floorplan = $(pnr_common) flow/floorplan.tcl flow/settings/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
     flow/luverne_dof.pins $(PNR_DIR)/setup.odb
-pnr_inputs_place = $(pnr_common) flow/place.tcl flow/settings/place.tcl flow/scan.tcl $(PNR_SDC) $(PNR_DIR)/floorplan.odb
+pnr_inputs_place = $(pnr_common) flow/place.tcl flow/settings/place.tcl flow/scan.tcl flow/spares.tcl $(PNR_SDC) $(PNR_DIR)/floorplan.odb
 pnr_inputs_cts = $(pnr_common) flow/cts.tcl flow/settings/cts.tcl flow/settings/place.tcl flow/scan.tcl $(PNR_SDC) \
     $(PNR_DIR)/place.odb
 pnr_inputs_route = $(pnr_common) flow/route.tcl flow/settings/route.tcl $(PNR_SDC) $(PNR_DIR)/cts.odb
