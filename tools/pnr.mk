@@ -95,16 +95,18 @@ $(VIEWS_DIR)/$(PNR_TOP)_%.lib: $(views_inputs)
 	$(call views_session,$*)
 
 # hand-off constraints with the mean clock arrival as a number, one session a corner for both modes
+# Each corner's arrival is measured with the hand-off SPEF of that corner, sign-off's own extraction.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES := func shift
 handoff_sdcs := $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(PNR_TOP)_$(mode)_$(corner).sdc))
 handoff_sdc_inputs = flow/handoff_sdc.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(PNR_TOP)_$(mode).sdc) $(PNR_SDC) \
     $(PNR_DIR)/final.odb $(KIT_FILES)
 
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(PNR_TOP)_$(mode)_%.sdc): $(handoff_sdc_inputs)
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(PNR_TOP)_$(mode)_%.sdc): $(handoff_sdc_inputs) $(HANDOFF_DIR)/$(PNR_TOP)_%.spef
 	@mkdir -p $(HANDOFF_DIR) $(PNR_DIR)/logs
 	@echo "hand-off constraints at $*"
 	@PNR_DIR=$(PNR_DIR) PNR_TOP=$(PNR_TOP) PNR_SDC=$(PNR_SDC) HANDOFF_CORNER=$* HANDOFF_LIBS="$(views_libs_$*)" \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(PNR_TOP)_$*.spef \
 	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_CONSTRAINTS=constraints \
 	    $(PNR_RUN) -log $(PNR_DIR)/logs/handoff_sdc_$*.log flow/handoff_sdc.tcl >/dev/null 2>&1 \
 	    || { tail -n 40 $(PNR_DIR)/logs/handoff_sdc_$*.log; exit 1; }
