@@ -35,7 +35,6 @@ check-floorplan: $(PNR_DIR)/place.odb
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/place.def --flow flow $(addprefix --lef ,$(KIT_CELL_LEFS) $(KIT_SRAM_LEF))
 
 # every hand-off view of the routed block in one folder
-# The kit has one set of extraction rules, so the SPEF of each corner is the same extraction under that corner's name.
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(PNR_TOP).gds $(PNR_TOP).def $(PNR_TOP).v $(PNR_TOP).lef $(PNR_TOP).pins \
     power.rst $(foreach corner,$(VIEWS_CORNERS),$(PNR_TOP)_$(corner).lib $(PNR_TOP)_$(corner).spef)) $(handoff_sdcs)
 
@@ -60,9 +59,17 @@ $(HANDOFF_DIR)/$(PNR_TOP).def $(HANDOFF_DIR)/$(PNR_TOP).v: $(HANDOFF_DIR)/%: $(P
 	@mkdir -p $(@D)
 	cp $(PNR_DIR)/final/$* $@
 
-$(HANDOFF_DIR)/$(PNR_TOP)_%.spef: $(PNR_DIR)/final.odb
-	@mkdir -p $(@D)
-	cp $(PNR_DIR)/final/$(PNR_TOP).spef $@
+# The SPEF of each corner is the sign-off run's own extraction, which sign-off timed, and it is taken only from a
+# run that judged the routed DEF. The check runs on every call, since a run folder of another layout may carry
+# any date.
+HANDOFF_SIGNOFF ?= build/signoff/luverne_dof
+signoff_corner_ss := SS
+signoff_corner_tt := TT
+signoff_corner_ff := FF
+
+$(HANDOFF_DIR)/$(PNR_TOP)_%.spef: $(PNR_DIR)/final.odb scripts/handoff_spef.py FORCE
+	@python3 scripts/handoff_spef.py --run $(HANDOFF_SIGNOFF) --def $(PNR_DIR)/final/$(PNR_TOP).def \
+	    --corner $(signoff_corner_$*) --output $@
 
 # tables of the integration notes from the built layout and the last sign-off run, named by INTEGRATION_RUN
 INTEGRATION_RUN ?= full10
@@ -126,7 +133,8 @@ check-clock: $(CLOCK_LEFS) $(CLOCK_LIBS)
 	if [ -f $(CLOCK_REPORT) ]; then cat $(CLOCK_REPORT); exit $$status; fi; \
 	tail -n 3 $(CLOCK_DIR)/openroad.log; exit 1
 
-# hand-off views read back: pins, corner order, the abstract's size and the constraints against sign-off's
+# hand-off views read back: pins, corner order, the abstract's size, the SPEF and the constraints against sign-off's
 .PHONY: check-views
 check-views: handoff
-	CHECK_THREADS=$(CHECK_THREADS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) checks/views/run.sh $(HANDOFF_DIR) $(CHECK_DIR)/views
+	CHECK_THREADS=$(CHECK_THREADS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) checks/views/run.sh $(HANDOFF_DIR) $(CHECK_DIR)/views \
+	    $(HANDOFF_SIGNOFF)

@@ -212,8 +212,8 @@ from it is an estimate, as listed below.
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from a clean checkout into ``build/handoff/``, and ``make check-views``
-reads them back.
+``make handoff`` builds the views below into ``build/handoff/`` from a clean checkout once the sign-off run of
+the layout is there (``make signoff-run``), and ``make check-views`` reads them back.
 
 .. list-table::
    :header-rows: 1
@@ -230,8 +230,8 @@ reads them back.
    * - netlist and DEF
      - The routed netlist, with the scan chains, and the routed DEF.
    * - SPEF
-     - The parasitics of the routed block, one file for each of SS, TT and FF. The kit has one set of extraction
-       rules, so the three files hold the same extraction.
+     - The parasitics of the routed block that sign-off extracted and timed, one file for each of SS, TT and
+       FF. The kit has one set of extraction rules, so the three files hold the same extraction.
    * - SDC
      - The constraints of the func and shift modes, one file for each mode and corner. Each gives the mean early
        and late clock arrival at the registers of its corner as numbers, where the constraints in the
@@ -241,8 +241,15 @@ reads them back.
    * - power note
      - The power at full, idle and partial load, also with the SRAMs included.
 
-The hand-off SPEF is the router's own extraction, which holds about 10% more capacitance than sign-off's
-extraction of the same layout, so the arrivals in the hand-off SDC lie 1 to 3 ps above those that sign-off
-used. In shift mode the check reads the cell Liberty without the clock gate's conditional arcs, because with
+The hand-off SPEF files are the sign-off run's own extraction of the routed layout, copied from the run's
+``parasitics/`` folder (``build/signoff/luverne_dof``, which ``make signoff-run`` writes, or the folder given
+as ``HANDOFF_SIGNOFF``). ``make handoff`` takes them only from a run whose report gives the routed DEF the
+same SHA-256 as the DEF of the build, and stops on a missing file or a run of another layout. The hand-off SDC
+files measure each corner's arrival with the same file, so their arrivals are those of the parasitics that
+sign-off timed. On L9 with sign-off run ``full12`` the hand-off means lie within 0.1 ps of the run's (419.28
+against 419.36 ps at SS, 291.67 against 291.65 ps at TT, 220.41 against 220.36 ps at FF), and
+``make check-views`` found each hand-off SPEF identical to the run's.
+
+In shift mode the check reads the cell Liberty without the clock gate's conditional arcs, because with
 ``SE`` held at 1 the timer passes no clock edge through the gate, and an integrator's timer with the stock
 Liberty leaves the gated registers of shift mode untimed.

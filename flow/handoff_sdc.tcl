@@ -10,7 +10,7 @@ foreach lib $::env(HANDOFF_LIBS) {
 
 # routed design
 set database $::env(PNR_DIR)/final.odb
-set parasitics $::env(PNR_DIR)/final/$top.spef
+set parasitics $::env(HANDOFF_SPEF)
 read_db $database
 read_spef -corner $corner $parasitics
 

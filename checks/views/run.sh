@@ -2,6 +2,7 @@
 set -u
 handoff=${1:-build/handoff}
 out=${2:-build/checks/views}
+signoff=${3:-build/signoff/luverne_dof}
 here=$(dirname "$0")
 top=luverne_dof
 kit=build/kit
@@ -23,6 +24,17 @@ for file in $files; do
     [ -s "$handoff/$file" ] || fail "$handoff/$file is missing or empty"
 done
 echo "hand-off: $(echo $files | wc -w) files in $handoff"
+
+# Each corner's SPEF must be the sign-off run's own extraction, which the timing sessions below read.
+for corner in ss tt ff; do
+    spef=$handoff/${top}_$corner.spef
+    source=$signoff/parasitics/$(echo "$corner" | tr a-z A-Z).spef
+    [ -s "$source" ] || fail "$source is missing or empty"
+    cmp -s "$spef" "$source" || fail "$spef is not the sign-off run's $source"
+    program=$(head -n 12 "$spef" | sed -n 's/^\*PROGRAM "\(.*\)"$/\1/p')
+    written=$(head -n 12 "$spef" | sed -n 's/^\*DATE "\(.*\)"$/\1/p')
+    echo "$corner: the timing sessions read $spef, the same file as $source (written by $program, $written)"
+done
 
 # top's ports
 CHECK_NETLIST=$handoff/$top.v sta -no_init -no_splash -threads $threads -exit "$here/ports.tcl" >"$out/ports.log" 2>&1 \
