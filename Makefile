@@ -120,10 +120,21 @@ CLOCK_LIBS = $(KIT_LIBS_SS) $(KIT_SRAM_LIB)
 
 .PHONY: check-clock
 
-check-clock: $(CLOCK_LEFS) $(CLOCK_LIBS)
+# The final stage writes the DEF and SPEF after its database, so an older file is left from an earlier layout.
+check-clock: $(PNR_DIR)/final.odb $(CLOCK_LEFS) $(CLOCK_LIBS)
 	@rm -rf $(CLOCK_DIR) $(CLOCK_REPORT)
+	@for file in $(CLOCK_DEF) $(CLOCK_SPEF); do \
+	    if [ ! -s $$file ]; then \
+	        echo "clock-report: FAIL, $$file is missing or empty; make redo-final writes it"; \
+	        exit 1; \
+	    fi; \
+	    if [ $$file -ot $(PNR_DIR)/final.odb ]; then \
+	        echo "clock-report: FAIL, $$file is older than $(PNR_DIR)/final.odb; make redo-final writes it again"; \
+	        exit 1; \
+	    fi; \
+	done
 	@mkdir -p $(CLOCK_DIR)
-	@cp $(CLOCK_DEF) $(CLOCK_SPEF) $(CLOCK_DIR)/ 2>/dev/null || true
+	@cp $(CLOCK_DEF) $(CLOCK_SPEF) $(CLOCK_DIR)/
 	@echo "clock-report: from $(CLOCK_DEF) and $(CLOCK_SPEF)"
 	@CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_LIBS="$(CLOCK_LIBS)" CLOCK_DEF=$(CLOCK_DIR)/$(notdir $(CLOCK_DEF)) \
 	    CLOCK_SPEF=$(CLOCK_DIR)/$(notdir $(CLOCK_SPEF)) CLOCK_SDC=$(PNR_SDC) CLOCK_NAME=core_clk \
