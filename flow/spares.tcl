@@ -1,6 +1,8 @@
 # Creates one group of spare cells around a point, in um. The logic cells and the tie cells are held by
-# dont_touch. The flop and its clock gate are left free of it, since the clock tree builder must reach
-# them, and the gate's enable is tied low so that the flop is never clocked.
+# dont_touch, the flop and its clock gate are not, since the clock tree builder stops at a dont_touch flop.
+# The gate's clock and enable are tied low like every other input, so that the tree neither reaches nor
+# balances cells that may never be used, and their clock pins draw no power. An ECO that takes the flop
+# joins it to a net of the tree.
 proc spare_group {index x y} {
     global spare_cells spare_flop spare_clock_gate spare_tie_low spare_tie_high
     set db [ord::get_db]
@@ -36,7 +38,7 @@ proc spare_group {index x y} {
             incr row
         }
         foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+            if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] ne "CLK" || $kind eq "clock_gate")} {
                 $iterm connect $low
             }
         }
@@ -47,7 +49,6 @@ proc spare_group {index x y} {
     set clock [odb::dbNet_create $block ${prefix}_clock]
     [[dict get $instances clock_gate] findITerm GCLK] connect $clock
     [[dict get $instances flop] findITerm CLK] connect $clock
-    [[dict get $instances clock_gate] findITerm CLK] connect [[$block findBTerm core_clk] getNet]
 
     $low setDoNotTouch 1
     dict for {kind inst} $instances {
@@ -65,9 +66,10 @@ proc spare_centre {inst} {
 }
 
 # Places the groups after global placement: one at the centre of the logic of each bin of a grid that holds
-# enough of it, then one on each control register that no group reaches within the aim.
+# enough of it, then one on each control register that no group reaches within the aim, but no nearer the
+# south edge than the clearance.
 proc spare_insert {report} {
-    global spare_pitch spare_bin_cells spare_control spare_aim
+    global spare_pitch spare_bin_cells spare_control spare_aim spare_edge_clearance
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
@@ -119,7 +121,7 @@ proc spare_insert {report} {
             }
         }
         if {!$reached} {
-            lappend points [list $x $y $name]
+            lappend points [list $x [expr {max($y, $core_y + $spare_edge_clearance)}] $name]
         }
     }
 

@@ -405,8 +405,6 @@ def check_spares(design, settings, sizes, directions, checks):
                     good = net == low
                 elif master == clock_master and pin == "GCLK" or master == flop_master and pin == "CLK":
                     good = net == clock
-                elif master == clock_master and pin == "CLK":
-                    good = net is not None
                 elif direction == "OUTPUT":
                     good = net is None
                 else:

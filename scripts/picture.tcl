@@ -10,6 +10,10 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
+# spare cells in the first highlight colour
+gui::clear_highlights -1
+select -type Inst -name spare_g* -highlight 0
+
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
     [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]

@@ -23,6 +23,10 @@ set spare_pitch {40.0 30.0}
 set spare_bin_cells 500
 set spare_aim 20.0
 set spare_distance 25.0
+
+# Groups beside the slices keep this far, in um, from the south edge, where the pins and the port registers
+# lie. Groups placed among the port registers moved their clock arrivals by up to 30 ps after the tree.
+set spare_edge_clearance 10.0
 set spare_control {u_decode.* u_input_slice.* u_output_slice.* u_reset.*
     u_linebuf.slot_valid* u_linebuf.row_read* u_linebuf.write_slot* u_linebuf.last_ce* u_linebuf.tap_off*
     u_linebuf.read1* u_linebuf.center* u_linebuf.last_addr* u_linebuf.col0* u_linebuf.valid* u_linebuf.sof*
