@@ -3,6 +3,7 @@
 include tools/synth.mk
 include tools/pnr.mk
 include tools/check.mk
+include tools/eco.mk
 
 PYTHON_EXE ?= python3
 KIT_GDS := $(foreach vt,R L SL,$(KIT_SOURCE)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -1,0 +1,9 @@
+# a changed mux input of one output register, on spare gates alone
+verdict PASS
+changed_points 1
+new_registers 0
+spare_flops 0
+spare_gates <=12
+cells_added 0
+cells_removed 0
+cells_moved 0

@@ -1,0 +1,40 @@
+# A metal-only ECO on the released layout, judged with the release's limits: the base layers, placement,
+# pins and outline must be those of the base layout, and the netlist must equal the changed RTL.
+include = "signoff/luverne_dof.limits.toml"
+name = "luverne_dof-eco-$case"
+design = "build/eco/$case/design.json"
+
+[vars]
+case = "sof_rowerr"
+
+[limits]
+size_ratio = 0.75
+
+[files]
+synth = "build/eco/$case/synth/luverne_dof.v"
+def = "build/eco/$case/luverne_dof.def"
+gds = "build/eco/$case/luverne_dof.gds"
+
+[frozen]
+start = "build/pnr/final/luverne_dof.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+reason = "a metal-only change: spare cells are wired into the logic on the signal layers, and nothing else moves"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/luverne_dof_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/luverne_dof_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after placement"
