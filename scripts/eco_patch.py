@@ -671,7 +671,14 @@ def expect(args):
     spares = json.loads((Path(args.patch) / "spares.json").read_text())
     report = json.loads(Path(args.signoff).read_text())
     figures = dict(report.get("figures", {}))
+    for check in report.get("checks", {}).values():
+        for key, value in check.get("figures", {}).items():
+            figures.setdefault(key, value["value"] if isinstance(value, dict) else value)
     figures["verdict"] = report.get("verdict")
+    checks = report.get("checks", {})
+    if not checks:
+        raise CheckError(f"{args.signoff} holds no checks")
+    figures["checks_failed"] = sum(1 for check in checks.values() if check.get("status") == "fail")
     figures["changed_points"] = len(patch["changed"])
     figures["new_registers"] = len(patch["new_registers"])
     figures["spare_gates"] = len(spares["cells"])
@@ -693,6 +700,45 @@ def expect(args):
     if failed:
         raise CheckError("; ".join(failed))
     print(f"eco expect: {len(wanted)} figures as expected")
+    return 0
+
+
+def windows(args):
+    """The deck's windows that the wires of the rerouted nets cross, in the lattice of drc_windows.py."""
+    import drc_windows
+    wanted = set(Path(args.nets).read_text().split())
+    if not wanted:
+        raise CheckError(f"{args.nets} names no net")
+    text = Path(args.defn).read_text()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    die = drc_windows.read_die(args.defn)
+    grid = drc_windows.lattice(die)
+    columns, rows, pitch_x, pitch_y = grid
+    start = re.search(r"^NETS\s+\d+\s*;", text, re.M)
+    end = re.search(r"^END NETS", text, re.M)
+    found = set()
+    routed = set()
+    for item in re.split(r";\s*\n", text[start.end():end.start()]):
+        match = re.match(r"\s*-\s+(\S+)", item)
+        if not match or match.group(1).replace("\\", "") not in wanted:
+            continue
+        for path in re.split(r"\b(?:ROUTED|NEW)\b", item)[1:]:
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", path):
+                previous = points[-1] if points else (None, None)
+                points.append((previous[0] if x == "*" else int(x) / units, previous[1] if y == "*" else int(y) / units))
+            for (x0, y0), (x1, y1) in zip(points, points[1:] or points):
+                routed.add(match.group(1))
+                for column in range(columns):
+                    for row in range(rows):
+                        low_x, low_y, high_x, high_y = drc_windows.window_box((column, row), die, grid)
+                        if min(x0, x1) <= high_x and max(x0, x1) >= low_x and min(y0, y1) <= high_y and max(y0, y1) >= low_y:
+                            found.add((column, row))
+    if not found:
+        raise CheckError(f"no wire of the nets of {args.nets} lies in {args.defn}")
+    Path(args.output).write_text("".join(f"{drc_windows.name(w)}\n" for w in sorted(found)))
+    print(f"eco windows: {len(routed)} of {len(wanted)} nets have wires, crossing {len(found)} windows: "
+          f"{' '.join(drc_windows.name(w) for w in sorted(found))}")
     return 0
 
 
@@ -729,8 +775,12 @@ def main():
     four.add_argument("--case", required=True, help="figures that a case expects")
     four.add_argument("--patch", required=True, help="folder of patch.json and spares.json")
     four.add_argument("--signoff", required=True, help="report.json of the ECO's sign-off run")
+    five = sub.add_parser("windows")
+    five.add_argument("--nets", required=True, help="nets that the edit routed again, one a line")
+    five.add_argument("--def", dest="defn", required=True, help="DEF of the ECO")
+    five.add_argument("--output", required=True, help="window names, for drc_windows.py")
     args = parser.parse_args()
-    commands = {"find": find, "map": map_patch, "delays": delays, "expect": expect}
+    commands = {"find": find, "map": map_patch, "delays": delays, "expect": expect, "windows": windows}
     try:
         return commands[args.command](args)
     except (CheckError, OSError, ValueError, KeyError) as error:

@@ -15,10 +15,12 @@ synth = "build/eco/$case/synth/luverne_dof.v"
 def = "build/eco/$case/luverne_dof.def"
 gds = "build/eco/$case/luverne_dof.gds"
 
+# The ECO may change the signal wires and vias from M1 (the landings of V1 on cell pins) to M7, V1 to V6.
+# layers names what must stay: the supply layers above them and their vias.
 [frozen]
 start = "build/pnr/final/luverne_dof.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+layers = ["M8", "M9", "V7", "V8"]
 reason = "a metal-only change: spare cells are wired into the logic on the signal layers, and nothing else moves"
 
 [[mode]]

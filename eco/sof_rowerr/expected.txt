@@ -1,5 +1,7 @@
 # a changed mux input of one output register, on spare gates alone
-verdict PASS
+# the bench checks stay out of the run, so the verdict is partial
+verdict PARTIAL
+checks_failed 0
 changed_points 1
 new_registers 0
 spare_flops 0
