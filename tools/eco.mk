@@ -14,6 +14,11 @@ ECO_CHECKS = $(subst $(space),$(comma),$(strip $(ECO_CHECK_LIST)))
 eco_check_case = @test -n "$(ECO_CASE)" -a -f eco/$(ECO_CASE)/rtl.patch \
     || { echo "ECO_CASE must name a folder of eco/ with an rtl.patch"; exit 1; }
 
+# The base is the built layout as it stands: the ECO never builds it, since another THREADS would route it again.
+ECO_BASE = $(PNR_DIR)/final.odb
+eco_check_base = @test -f $(ECO_BASE) -a -f $(PNR_DIR)/final/$(PNR_TOP).def -a -f $(PNR_DIR)/final/$(PNR_TOP).spef \
+    || { echo "the base layout $(ECO_BASE) with its DEF and SPEF is missing: make final builds it"; exit 1; }
+
 .PHONY: eco eco-signoff eco-equivalence
 
 eco: $(ECO_DIR)/luverne_dof.gds
@@ -34,7 +39,8 @@ $(ECO_DIR)/synth/$(SYNTH_TOP).v: $(ECO_DIR)/rtl.stamp tools/synth.tcl
 	$(MAKE) --no-print-directory synth ECO_CASE= SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL)"
 
 # the changed logic against the routed base netlist, synthesized onto the spares' kinds
-$(ECO_DIR)/patch/patch.json: $(ECO_DIR)/synth/$(SYNTH_TOP).v $(PNR_DIR)/final.odb scripts/eco_patch.py
+$(ECO_DIR)/patch/patch.json: $(ECO_DIR)/synth/$(SYNTH_TOP).v scripts/eco_patch.py
+	$(eco_check_base)
 	python3 scripts/eco_patch.py find --base $(PNR_DIR)/final/$(PNR_TOP).v --new $< --top $(PNR_TOP) \
 	    $(addprefix --lib ,$(ECO_LIBS)) --macro fakeram_256x64 --hold scan_en=0 --output $(@D)
 
@@ -63,7 +69,8 @@ eco_route = PNR_DIR=$(ECO_DIR) PNR_STAGE=metal PNR_INPUT=$(PNR_DIR)/final.odb PN
     $(PNR_RUN) -log $(ECO_DIR)/metal.log flow/eco_metal.tcl >/dev/null 2>&1 \
     || { tail -n 40 $(ECO_DIR)/metal.log; exit 1; }
 
-$(ECO_DIR)/metal.odb: $(ECO_DIR)/patch/eco_patch_mapped.v flow/eco_metal.tcl flow/settings/route.tcl $(PNR_DIR)/final.odb
+$(ECO_DIR)/metal.odb: $(ECO_DIR)/patch/eco_patch_mapped.v flow/eco_metal.tcl flow/settings/route.tcl
+	$(eco_check_base)
 	rm -f $(ECO_DIR)/patch/delays.txt
 	$(eco_map) --output $(ECO_DIR)/patch/edit.tcl
 	$(eco_route)
