@@ -185,6 +185,73 @@ inverted when it holds an odd number of inversions. The pattern set must allow f
    :start-after: .. begin scan
    :end-before: .. end scan
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a fix found after release can be made in the metal layers while the
+base layers stay as released. A late fix in this block is expected to be a changed condition in a control unit
+(a few gates), a missing qualifier on a valid or an enable, or one more register with its input logic. The
+spares come in groups of 13 cells, each of which holds one of every kind that such a fix needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Cell
+     - Per group
+     - Use
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - inversions, and the select of a mux built from ``AO22``
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - a long new net, or delay on a path that misses hold
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 1 each
+     - terms of conditions and enables
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - a qualifier added to a term, with its inversion
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - compares, parity and toggles
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - a two-input mux with a spare inverter, since the kit has no mux cell
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a new register, of the kind that every register of the design uses
+   * - ``ICGx1_ASAP7_75t_R``
+     - 1
+     - the clock gate of the group's flop, or a new gate
+   * - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - the low tie holds every input of the group, and the high one gives a constant 1 to a fix
+
+There are 37 groups, 481 cells, 0.7% of the 68,250 standard cells of layout L10. The placement stage creates
+them after global placement. One group stands at the centre of the logic of every 40 by 30 um bin that holds
+500 cells or more (26 groups), which spreads them over the logic south of the SRAM band and in the channels.
+Control logic is where a fix is likeliest, so one more group goes beside every control register that those
+leave more than 20 um away (11 groups). The control registers are those of the decoder, the input and output
+slices, the reset synchronizers, the line buffer's slot, row, tag and reach registers and the passes' valid,
+bypass, short, skip, tag and position registers, 722 in all. Every one of them lies within 25 um (Manhattan,
+from centre to centre) of a spare of each kind, which ``make check-floorplan`` proves on the placed layout
+(21.4 um at most in layout L10). Within 40 um a control register has four groups in the median and two at
+least. Groups beside the slices keep 10 um from the south edge, where the pins and the port registers lie.
+
+Every input of a group, the clock pins of its flop and clock gate among them, is tied to the group's low tie
+cell, and every output is open. The logic cells, the tie cells and the tie net are ``dont_touch``, so that
+no repair sizes, buffers or removes them. The flop and the clock gate are not, because a ``dont_touch`` flop
+stops the clock tree builder. A tied clock keeps the tree away from them, so the spares draw leakage only. The spare
+flops stand outside the scan chains (``SE`` and ``SI`` tied low), and a flop that an ECO takes stays outside
+them. The gated-flop check counts the 37 spare flops as flops behind no clock gate, because their clock comes
+from a tie cell.
+
+An ECO connects a spare flop to a net of the clock tree: to the nearest net below the existing clock gate
+that its RTL names, or, for an ungated register, through its group's clock gate, whose clock joins the nearest
+leaf of the ungated tree and whose enable goes to the group's high tie cell. The README, section Making a
+metal-only change, gives the procedure.
+
 SRAM views
 ----------
 
