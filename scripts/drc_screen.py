@@ -3,8 +3,10 @@
 
     python3 scripts/drc_screen.py FIRST LAST [THREADS]
 
-Each draw runs as 'signoff run signoff/luverne_dof.toml --only drc --seed N -j 3' with its own --out,
-build/signoff/l9_drc_seedN. Once its deck has written its 76 window files, scripts/drc_windows.py --cut 76
+Each draw runs as 'signoff run CONFIG --only drc --seed N -j 3' with its own --out, PREFIXN. CONFIG is
+$DRC_CONFIG (default signoff/luverne_dof.toml, with -D from $DRC_DEFINE if set), PREFIX is $DRC_PREFIX
+(default build/signoff/l9_drc_seed) and the DEF of the windows is $DRC_DEF (default
+build/pnr/final/luverne_dof.def). Once its deck has written its 76 window files, scripts/drc_windows.py --cut 76
 --list names them; a draw that holds a wanted window runs to the end, and any other is stopped and its folder
 deleted (a deck still writing can leave the folder behind: delete it by hand). THREADS (default 15) bounds
 the threads in use, counting 1.5 for a draw not yet cut and 3.2 for one that runs to the end. It stops when
@@ -26,6 +28,10 @@ wanted = set(HERE.joinpath(os.environ.get("WANTED", "unreached.txt")).read_text(
 log = open(HERE / "screen.log", "a", buffering=1)
 (HERE / "cut").mkdir(exist_ok=True)
 jobs = {}  # seed -> [proc, state, start]
+CONFIG = os.environ.get("DRC_CONFIG", "signoff/luverne_dof.toml")
+DEFINE = ["-D", os.environ["DRC_DEFINE"]] if os.environ.get("DRC_DEFINE") else []
+PREFIX = os.environ.get("DRC_PREFIX", "build/signoff/l9_drc_seed")
+DEF = os.environ.get("DRC_DEF", "build/pnr/final/luverne_dof.def")
 
 
 class Adopted:
@@ -49,8 +55,8 @@ def say(text):
     log.write(time.strftime("%H:%M:%S ") + text + "\n")
 
 def start(seed):
-    out = f"build/signoff/l9_drc_seed{seed}"
-    proc = subprocess.Popen(["signoff", "run", "signoff/luverne_dof.toml", "--only", "drc", "--seed", str(seed),
+    out = f"{PREFIX}{seed}"
+    proc = subprocess.Popen(["signoff", "run", CONFIG, *DEFINE, "--only", "drc", "--seed", str(seed),
                              "-j", "3", "--out", out], cwd=REPO, stdout=open(HERE / f"seed{seed}.log", "w"),
                             stderr=subprocess.STDOUT, start_new_session=True)
     jobs[seed] = [proc, "screen", time.time()]
@@ -59,8 +65,8 @@ def start(seed):
 def cut(seed):
     names = HERE / "wanted.txt"
     names.write_text(" ".join(sorted(wanted)) + "\n" if wanted else "none\n")
-    result = subprocess.run(["python3", "scripts/drc_windows.py", "--def", "build/pnr/final/luverne_dof.def",
-                             "--jobs", "1", "--cut", "76", "--list", f"build/signoff/l9_drc_seed{seed}"],
+    result = subprocess.run(["python3", "scripts/drc_windows.py", "--def", DEF,
+                             "--jobs", "1", "--cut", "76", "--list", f"{PREFIX}{seed}"],
                             cwd=REPO, capture_output=True, text=True)
     if result.returncode != 0:
         return None
@@ -76,7 +82,7 @@ while True:
         if proc.poll() is not None:
             say(f"seed {s} ended ({state}), exit {proc.returncode}, {time.time() - began:.0f} s")
             del jobs[s]
-        elif state == "screen" and (REPO / f"build/signoff/l9_drc_seed{s}/drc").is_dir():
+        elif state == "screen" and (REPO / f"{PREFIX}{s}/drc").is_dir():
             windows = cut(s)
             if windows is None:
                 continue
@@ -88,7 +94,7 @@ while True:
             else:
                 os.killpg(proc.pid, signal.SIGTERM)
                 proc.wait()
-                subprocess.run(["rm", "-rf", str(REPO / f"build/signoff/l9_drc_seed{s}")])
+                subprocess.run(["rm", "-rf", str(REPO / f"{PREFIX}{s}")])
                 say(f"seed {s} cut; holds none of the wanted; stopped after {time.time() - began:.0f} s")
                 del jobs[s]
     load = sum(FULL if j[1] == "full" else SCREEN for j in jobs.values())

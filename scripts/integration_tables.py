@@ -455,7 +455,11 @@ set_input_transition $::env(MEAN_TRANSITION) [get_ports core_clk]
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(MEAN_SRAM)} continue
-    lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    # spare flops, whose clock is tied, have no arrival
+    if {abs($early) > 1e30 || abs($late) > 1e30} continue
+    lappend arrivals [expr {($early + $late) / 2.0}]
 }
 if {![llength $arrivals]} {
     puts "mean-arrival: no flop clock pins"
