@@ -1,10 +1,11 @@
 Luverne-DOF power note
 ======================
 
-Power is measured at TT on the routed netlist of layout L9 with its extracted parasitics, from the activity of
-three testbench runs and two diagnostic runs, by ``make check-power`` (run ``full10``). Standard-cell power is the total less the SRAMs.
-The SRAM power rests on the SRAM's typical Liberty view, which charges 1.345 pJ on every clock edge whatever its
-enables do, and is an estimate.
+Power is measured at TT on the routed netlist of layout L10 with its extracted parasitics, from the activity
+of three testbench runs and two diagnostic runs, by ``make check-power`` after run ``full13``. Standard-cell
+power is the total less the SRAMs. The spare cells of L10 draw 0.000 mW in every run. The SRAM power rests on
+the SRAM's typical Liberty view, which charges 1.345 pJ on every clock edge whatever its enables do, and is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -20,44 +21,44 @@ enables do, and is an estimate.
      - Total (mW)
    * - workload
      - 1565 to 6077
-     - 17.72
-     - 19.16
-     - 9.97
-     - 46.85
+     - 17.69
+     - 18.41
+     - 10.01
+     - 46.11
      - 63.93
-     - 110.78
+     - 110.04
    * - idle
      - 958 to 15757
      - 0.24
-     - 0.11
-     - 1.08
-     - 1.44
+     - 0.09
+     - 1.39
+     - 1.72
      - 63.93
-     - 65.37
+     - 65.65
    * - partial
      - 1565 to 6077
-     - 9.18
-     - 9.73
-     - 6.40
-     - 25.31
+     - 9.16
+     - 9.12
+     - 6.74
+     - 25.01
      - 63.93
-     - 89.24
+     - 88.94
    * - partial_focus
      - 1565 to 6077
-     - 4.67
-     - 4.15
-     - 4.69
-     - 13.50
+     - 4.65
+     - 3.57
+     - 5.19
+     - 13.41
      - 63.93
-     - 77.43
+     - 77.34
    * - partial_near
      - 1565 to 6077
-     - 12.68
-     - 14.34
-     - 7.70
-     - 34.72
+     - 12.66
+     - 13.59
+     - 7.95
+     - 34.20
      - 63.93
-     - 98.65
+     - 98.13
 
 The workload run is the full load: every pixel out of focus with CoC spread over the whole range, random RGB,
 rows back to back and the sink always ready. The idle window is 20,000 cycles with ``s_axis_tvalid`` low after
@@ -75,27 +76,29 @@ of row and only its small-blur kind, with the partial run's schedule, and are me
      - Limit
      - With SRAM power
    * - idle to full load
-     - 3.1%
+     - 3.7%
      - 15%
-     - 59.0%
+     - 59.7%
    * - partial load to full load
-     - 54.0%
+     - 54.2%
      - 50%
-     - 80.6%
+     - 80.8%
    * - in-focus rows to full load
-     - 28.8%
+     - 29.1%
      - n/a
-     - 69.9%
+     - 70.3%
    * - small-blur rows to full load
-     - 74.1%
+     - 74.2%
      - n/a
-     - 89.1%
+     - 89.2%
    * - full load
-     - 100% (46.8 mW)
+     - 100% (46.1 mW)
      - n/a
-     - 100% (110.8 mW)
+     - 100% (110.0 mW)
 
-The idle ratio is met. The partial-load ratio is not and stands in the pending list. Layout L7, before the
+The idle ratio is met. The partial-load ratio is not and stands in the pending list. Layout L9, before the
+spare cells, gave 54.0% (46.8 and 25.3 mW, run ``full10``): in L10 the clock tree above the gates holds more
+buffers and costs 0.31 mW more at every load (run record Spare cells in layout L10). Layout L7, before the
 pass rings and the window's reach gating, gave 60.7% (49.2 and 29.9 mW, run ``full7``), and layout L8, before
 the short reciprocal, 56.2% (47.9 and 26.9 mW, run ``full8``).
 

@@ -299,3 +299,46 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,330
+   * - L10
+     - L9 with 37 groups of spare cells (481 cells) placed after global placement, their clocks tied, the
+       groups beside the slices 10 um from the south edge (``layout_spares.rst``)
+     - GDS
+     - +6.3
+     - 0
+     - +14.1
+     - 7 edges
+     - 0 router
+     - 23,199
+   * - full13
+     - ``make signoff`` on L10: SIGNOFF PASS, 29 checks; port skew 15.3 ps, IR 1.82% and 1.92%, worst slew
+       275 ps, mutants 27 of 30 and 17 of 20; own checks pass but the partial-load ratio, 54.2% (idle 3.7%);
+       ``make check-clock`` (16.3 ps) and ``make check-views`` pass
+     - sign-off
+     - +11.0
+     - 0
+     - +13.3
+     - n/a
+     - 0 deck markers
+     - 23,199
+   * - eco1
+     - metal-only ECO ``sof_rowerr`` on L10 and its sign-off (``eco_rehearsals.rst``): 9 spare gates, 22
+       nets routed again, frozen passes with no cell added, removed or moved; SIGNOFF PARTIAL, 22 checks pass,
+       the bench checks left out
+     - sign-off
+     - +11.0
+     - 0
+     - +13.3
+     - n/a
+     - 0 deck markers
+     - 23,199
+   * - eco2
+     - metal-only ECO ``frame_error`` on L10 and its sign-off: a spare flop, 4 spare gates and 2 spare hold
+       buffers, 15 nets routed again; frozen passes; SIGNOFF PARTIAL, 22 checks pass; the project's
+       equivalence check inconclusive
+     - sign-off
+     - +11.0
+     - 0
+     - +13.3
+     - n/a
+     - 0 deck markers
+     - 23,199
