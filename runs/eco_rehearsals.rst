@@ -102,6 +102,11 @@ Misses and what was not checked
   ``spare_g14_flop``), and left one compare point undecided. Sign-off's equiv and rtl checks paired it and
   proved every next state. The miss stands: the change was not altered to give the checker a reset.
 * The patch is found by matching simulated values, which is a search. Only the equivalence checks prove it.
+* Where several base nets carry a patch input's value (a net and its buffered copies), the patch takes the
+  first by name, not the nearest to its spares, which can lengthen a wire.
+* The stage repairs hold once, by spare buffers, and does not repair setup: a miss after the edit is reported
+  and left to the engineer. Successive ECOs on one base, which would need the spares that an earlier one took,
+  were not tried.
 * The deck's draw of each run covered only some of the windows that the rerouted wires cross. The draws are
   listed in the section below.
 * A spare flop that an ECO takes is on no scan chain. Neither change was tested in shift mode beyond
