@@ -342,3 +342,22 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,199
+   * - full14
+     - ``signoff run --record`` on L10 from the committed tree: SIGNOFF PASS, 28 checks (the record not
+       applicable while it is written); ``runs/signoff.csv`` holds L10's figures
+     - sign-off
+     - +11.0
+     - 0
+     - +13.3
+     - n/a
+     - 0 deck markers
+     - 23,199
+   * - full15
+     - ``signoff run --release`` on L10 after full14: SIGNOFF PASS, 29 checks, the record among them
+     - sign-off
+     - +11.0
+     - 0
+     - +13.3
+     - n/a
+     - 0 deck markers
+     - 23,199

@@ -68,12 +68,15 @@ is in the released RTL.
    * - ``make eco-equivalence``
      - EQUIVALENT
      - INCONCLUSIVE (exit 2), a miss, see below
+   * - DRC, the deck
+     - pass in 6 draws, which reached 10 of the 10 windows that the rerouted wires cross
+     - pass in 9 draws, which reached 17 of 20
    * - LVS
      - pass
      - pass
-   * - ``make eco`` from the base, ``make eco-signoff``
-     - 32 s, 7 minutes
-     - 58 s, 7 minutes
+   * - ``make eco`` from the base, synthesis included; ``make eco-signoff``
+     - 126 s; 7 minutes
+     - 66 s; 7 minutes
 
 The runs are ``eco1`` (``sof_rowerr``) and ``eco2`` (``frame_error``) in the run table. Each case's
 ``expected.txt`` was met: ``make eco-signoff`` ended with "9 figures as expected" for both.
@@ -107,8 +110,28 @@ Misses and what was not checked
 * The stage repairs hold once, by spare buffers, and does not repair setup: a miss after the edit is reported
   and left to the engineer. Successive ECOs on one base, which would need the spares that an earlier one took,
   were not tried.
-* The deck's draw of each run covered only some of the windows that the rerouted wires cross. The draws are
-  listed in the section below.
+* The deck's draws reached all 10 windows of ``sof_rowerr`` but 17 of the 20 of ``frame_error``: c16r11,
+  c18r07 and c18r10 were drawn by none (section DRC below).
 * A spare flop that an ECO takes is on no scan chain. Neither change was tested in shift mode beyond
   sign-off's timing of the shift constraints.
 * The bench was not run on the changed function; the changes were checked against their RTL only.
+
+DRC
+---
+
+The deck draws 76 of the die's 378 windows in a run. ``scripts/eco_patch.py windows`` listed the windows that
+the rerouted wires of each ECO cross, 10 for ``sof_rowerr`` and 20 for ``frame_error``, whose hold buffer of
+group 34 lies about 20 um from the rest. The draw of each sign-off run reached 4 and 2 of them. Further draws of
+the ECO configuration (``--only drc --seed N``, each with its own ``--out``) were screened by
+``scripts/drc_screen.py``, which stops a draw once its windows are cut unless it holds a window not yet reached.
+For ``sof_rowerr`` seeds 2 to 16 were started and 5 ran to the end. For ``frame_error`` seeds 2 to 40 were
+started, 8 ran to the end, and the screening was stopped with 3 windows still unreached, for lack of time. Every
+draw passed with no judged marker. The union, by ``scripts/drc_windows.py --earlier-unreached`` on each
+case's window list::
+
+    sof_rowerr:  eco_sof_rowerr 4 new, seeds 2, 3, 4, 6, 16 add 1, 1, 1, 2, 1: 10 of 10 windows
+    frame_error: eco_frame_error 2 new, seeds 2, 3, 5, 7, 8, 15, 22, 28 add 6, 1, 2, 1, 2, 1, 1, 1:
+                 17 of 20 windows; never reached c16r11 c18r07 c18r10
+
+The router's own check found no violation after either edit.
+
