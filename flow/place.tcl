@@ -15,8 +15,8 @@ global_placement -timing_driven -density $place_density
 # scan chains
 scan_stitch $scan_chains $results/reports/place.scan.rpt
 
-# spare cells
-spare_insert $results/reports/place.spares.rpt
+# spare cells, planned on the global placement
+spare_plan
 
 # repair and legalize
 # The functional constraints hold scan_en at 0, and a constant carries no slew, so the repair would see
@@ -27,6 +27,9 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 improve_placement
+
+# spare cells
+spare_insert $results/reports/place.spares.rpt
 check_placement
 
 write_stage

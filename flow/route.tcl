@@ -20,6 +20,29 @@ repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# port buffers
+# Sign-off wants a buffer between each data port and its logic. The setup repair may take a port's buffer out
+# and join its logic to the port (three inputs in layout L11), so such a port gets a buffer again.
+set index 0
+foreach port [concat [all_inputs] [all_outputs]] {
+    set net [[ord::get_db_block] findNet [get_full_name $port]]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -net [get_full_name $port] -buffer_cell $port_buffer -buffer_name port_buffer_$index \
+            -net_name port_net_$index
+        puts "port buffers: port_buffer_$index on [get_full_name $port]"
+        incr index
+    }
+}
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -30,6 +30,7 @@ proc spare_group {index x y} {
             error "spare cell $master_name is not in the libraries"
         }
         set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+        dict set ::spare_instances [$inst getName] $inst
         $inst setLocation [expr {round(($x + 1.2 * $column) * $units)}] [expr {round(($y + 0.27 * $row) * $units)}]
         $inst setPlacementStatus PLACED
         incr column
@@ -65,10 +66,10 @@ proc spare_centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
 }
 
-# Places the groups after global placement: one at the centre of the logic of each bin of a grid that holds
+# Plans the groups after global placement: one at the centre of the logic of each bin of a grid that holds
 # enough of it, then one on each control register that no group reaches within the aim, but no nearer the
 # south edge than the clearance.
-proc spare_insert {report} {
+proc spare_plan {} {
     global spare_pitch spare_bin_cells spare_control spare_aim spare_edge_clearance
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -125,15 +126,36 @@ proc spare_insert {report} {
         }
     }
 
+    set ::spare_points $points
+    puts "spares: [llength $points] groups planned, $grid on the grid and [expr {[llength $points] - $grid}] beside control registers"
+}
+
+# Creates the planned groups on the legalized logic and moves them into free sites, with every other cell
+# locked where it stands. Groups legalized together with the logic moved its cells by 0.4 um on average and
+# up to 11 um, and on that placement the clock tree builder drew the tree above the clock gates with 27 more
+# buffers (layout L10).
+proc spare_insert {report} {
     set file [open $report w]
     set cells 0
     set index 0
-    foreach point $points {
+    foreach point $::spare_points {
         lassign $point x y reason
         incr cells [spare_group $index $x $y]
         puts $file [format "spare_g%02d %.2f %.2f %s" $index $x $y $reason]
         incr index
     }
     close $file
-    puts "spares: $index groups of $cells cells, $grid on the grid and [expr {$index - $grid}] beside control registers"
+    puts "spares: $index groups of $cells cells"
+
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::spare_instances [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
