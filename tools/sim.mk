@@ -18,7 +18,6 @@ CHECK_SPEF = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_SPEF))
 CHECK_LIBS = $(KIT_LIBS_TT) $(KIT_SRAM_LIB)
 check_cells = $(addprefix --lib ,$(CHECK_LIBS)) --macro fakeram_256x64 --top $(SYNTH_TOP)
 
-comma := ,
 
 # simulator
 SIM := timeout $(CHECK_TIMEOUT) poppy sim --threads $(CHECK_THREADS)
@@ -29,7 +28,7 @@ sim_rtl = $(1) -v sim/fakeram_256x64.v -v $(KIT_SOURCE)/verilog/stdcell/asap7sc7
 SIM_GATES = -nospecify $(SIM_MODELS)/primitives.v $(foreach vt,R L SL,-v $(SIM_MODELS)/cells_$(vt).v) \
     -v sim/fakeram_256x64.v
 
-.PHONY: checks check-faults scan-shift $(CHECK_TESTS) $(CHECK_FAULTS)
+.PHONY: checks check-faults check-bound-run scan-shift $(CHECK_TESTS) $(CHECK_FAULTS)
 
 # Every check runs and prints its verdict, and the target fails if any of them failed.
 checks:
@@ -62,6 +61,12 @@ bound_check = python3 checks/bound_checks.py --design design.json --checker tb/l
 check-bound:
 	@rm -rf $(BOUND_DIR)
 	@$(call bound_check,$(BOUND_DIR))
+
+# one run of the above, such as BOUND_RUN=+test=reset
+check-bound-run:
+	@test -n "$(BOUND_RUN)" || { echo "bound-checks: FAIL, no BOUND_RUN given"; exit 1; }
+	@rm -rf $(BOUND_DIR)_run
+	@$(call bound_check,$(BOUND_DIR)_run,--only "$(BOUND_RUN)")
 
 # four-state reset
 RESET_X_DIR := $(CHECK_DIR)/reset_x
@@ -221,39 +226,18 @@ fault-power: $(SIM_MODELS)/primitives.v $(CHECK_LIBS) $(POWER_LEFS)
 	@$(call power_check,$(FAULT_DIR)/$@) | tee $(FAULT_DIR)/$@.log
 	@$(call expect_failure,power-ratios,ends early)
 
-# Each bound-checker fault plants one change in a copy of the RTL that no output of the bench shows.
-bound_fault = rm -rf $(FAULT_DIR)/$@ && mkdir -p $(FAULT_DIR)/$@/rtl && cp rtl/*.sv $(FAULT_DIR)/$@/rtl/ \
-    && perl -0pi -e '$$n += ($(2)); END { exit !$$n }' $(FAULT_DIR)/$@/rtl/$(1) \
-    && { $(call bound_check,$(FAULT_DIR)/$@/runs,--rtl $(FAULT_DIR)/$@/rtl) | tee $(FAULT_DIR)/$@.log; } \
-    ; $(call expect_failure,bound-checks,luverne_dof_checks.sv:)
+# Each bound-checker fault applies its patch from tests/faults to a copy of the RTL. No output of the bench shows
+# any of these changes. The sign-off configuration plants the same patches in its own copy of the project.
+BOUND_FAULTS := shadow-reset ramp-gate load sum-gate bypass short isolation
+bound_fault_patch = tests/faults/bound_$(subst -,_,$(1)).patch
 
-# the decoder's shadow ramp loses its reset value
-fault-bound-shadow-reset:
-	@$(call bound_fault,dof_decode.sv,s/shadow_ramp(\s+)<= 4.d0;/shadow_ramp$$1<= in_data[25:22];/)
-
-# the window's ramp gate is open whenever reset is not
-fault-bound-ramp-gate:
-	@$(call bound_fault,dof_hwindow.sv,s/entry_sof\[RADIUS-1\]\x29 \| ~rst_n/entry_sof[RADIUS-1]\x29 | rst_n/)
-
-# stage 7 of a pass loads with no pixel
-fault-bound-load:
-	@$(call bound_fault,dof_pass.sv,s/\{valid\[PASS_LATENCY-1:1\]$(comma) in_valid\}/{valid[PASS_LATENCY-1:8]$(comma) 1\x27b1$(comma) valid[6:1]$(comma) in_valid}/)
-
-# a bypassed pixel writes one sum ring entry
-fault-bound-sum-gate:
-	@$(call bound_fault,dof_pass.sv,s/load\[RECIP_FIRST\] & ~bypass\[RECIP_FIRST-1\] & sum_write\[e\]/load[RECIP_FIRST] & (e == 1 ? 1\x27b1 : ~bypass[RECIP_FIRST-1]) & sum_write[e]/)
-
-# no pixel takes the centre-only bypass
-fault-bound-bypass:
-	@$(call bound_fault,dof_pass.sv,s/bypass_second <= bypass_next;/bypass_second <= 1\x27b0;/)
-
-# no pixel takes the short reciprocal
-fault-bound-short:
-	@$(call bound_fault,dof_pass.sv,s/assign short_next = ~bypass_next & /assign short_next = 1\x27b0 & /)
-
-# the occlusion subtractor takes the tap's CoC whether or not the tap can weigh
-fault-bound-isolation:
-	@$(call bound_fault,dof_tap_weight.sv,s/assign tap_operand = \{8\{can_weigh\}\} & coc;/assign tap_operand = coc;/)
+$(addprefix fault-bound-,$(BOUND_FAULTS)): fault-bound-%:
+	@rm -rf $(FAULT_DIR)/$@
+	@mkdir -p $(FAULT_DIR)/$@/rtl
+	@cp rtl/*.sv $(FAULT_DIR)/$@/rtl/
+	@patch --batch --silent --fuzz=0 -p1 -d $(FAULT_DIR)/$@ -i $(CURDIR)/$(call bound_fault_patch,$*)
+	@$(call bound_check,$(FAULT_DIR)/$@/runs,--rtl $(FAULT_DIR)/$@/rtl) | tee $(FAULT_DIR)/$@.log
+	@$(call expect_failure,bound-checks,luverne_dof_checks.sv:)
 
 # a run measured over the partial run's window whose schedule is not the partial run's
 fault-power-window: $(SIM_MODELS)/primitives.v $(CHECK_LIBS) $(POWER_LEFS)
@@ -282,7 +266,7 @@ handoff_fault = rm -rf $(FAULT_DIR)/$@ && mkdir -p $(FAULT_DIR)/$@ && cp -al $(H
     && rm $(FAULT_DIR)/$@/handoff/$(PNR_TOP)_func_ss.sdc \
     && sed $(1) $(HANDOFF_DIR)/$(PNR_TOP)_func_ss.sdc >$(FAULT_DIR)/$@/handoff/$(PNR_TOP)_func_ss.sdc
 handoff_check = CHECK_THREADS=$(CHECK_THREADS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) CHECK_SDC_MODES=func CHECK_SDC_CORNERS=ss \
-    checks/views/run.sh $(FAULT_DIR)/$@/handoff $(FAULT_DIR)/$@/check | tee $(FAULT_DIR)/$@.log
+    checks/views/run.sh $(FAULT_DIR)/$@/handoff $(FAULT_DIR)/$@/check $(HANDOFF_SIGNOFF) | tee $(FAULT_DIR)/$@.log
 
 # the port delays lose the clock arrival and count from the clock's edge
 fault-handoff-arrival: handoff
