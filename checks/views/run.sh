@@ -2,7 +2,7 @@
 set -u
 handoff=${1:-build/handoff}
 out=${2:-build/checks/views}
-signoff=${3:-build/signoff/luverne_dof}
+signoff=${3:-build/signoff/handoff}
 here=$(dirname "$0")
 top=luverne_dof
 kit=build/kit
