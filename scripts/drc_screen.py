@@ -11,6 +11,8 @@ build/pnr/final/luverne_dof.def). Once its deck has written its 76 window files,
 deleted (a deck still writing can leave the folder behind: delete it by hand). THREADS (default 15) bounds
 the threads in use, counting 1.5 for a draw not yet cut and 3.2 for one that runs to the end. It stops when
 no window is wanted or LAST has been started and every draw has ended, or when the file 'stop' appears.
+With $SCREEN_ONLY set to 1 every draw is stopped once cut, whatever it holds, so that the cut files of many
+seeds can be gathered first and the draws to run chosen from them (scripts/drc_pick.py).
 
 The state folder is $DRC_SCREEN_DIR (default build/signoff/drc_screen): unreached.txt (or the file named by
 $WANTED there) holds the wanted window names, screen.log the log, cut/seedN.txt each draw's windows and
@@ -24,6 +26,10 @@ HERE = Path(os.environ.get("DRC_SCREEN_DIR", REPO / "build/signoff/drc_screen"))
 BUDGET = float(sys.argv[3]) if len(sys.argv) > 3 else 15.0
 FULL, SCREEN = 3.2, 1.5
 first, last = int(sys.argv[1]), int(sys.argv[2])
+SCREEN_ONLY = os.environ.get("SCREEN_ONLY", "0")
+if SCREEN_ONLY not in ("0", "1"):
+    sys.exit(f"drc_screen: SCREEN_ONLY must be 0 or 1, not {SCREEN_ONLY!r}")
+SCREEN_ONLY = SCREEN_ONLY == "1"
 wanted = set(HERE.joinpath(os.environ.get("WANTED", "unreached.txt")).read_text().split())
 log = open(HERE / "screen.log", "a", buffering=1)
 (HERE / "cut").mkdir(exist_ok=True)
@@ -87,7 +93,7 @@ while True:
             if windows is None:
                 continue
             hits = sorted(windows & wanted)
-            if hits:
+            if hits and not SCREEN_ONLY:
                 wanted.difference_update(hits)
                 jobs[s][1] = "full"
                 say(f"seed {s} cut; holds {' '.join(hits)}; runs to the end; still wanted {len(wanted)}")
@@ -95,7 +101,8 @@ while True:
                 os.killpg(proc.pid, signal.SIGTERM)
                 proc.wait()
                 subprocess.run(["rm", "-rf", str(REPO / f"{PREFIX}{s}")])
-                say(f"seed {s} cut; holds none of the wanted; stopped after {time.time() - began:.0f} s")
+                held = f"holds {len(hits)} of the wanted" if SCREEN_ONLY else "holds none of the wanted"
+                say(f"seed {s} cut; {held}; stopped after {time.time() - began:.0f} s")
                 del jobs[s]
     load = sum(FULL if j[1] == "full" else SCREEN for j in jobs.values())
     if wanted and seed <= last and not (HERE / "stop").exists() and load + SCREEN <= BUDGET + 0.1:
