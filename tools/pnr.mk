@@ -29,7 +29,9 @@ pnr_input_final := $(PNR_DIR)/eco.odb
 
 .PHONY: $(PNR_STAGES) $(addprefix redo-,$(PNR_STAGES)) outline
 
-$(PNR_STAGES): %: $(PNR_DIR)/%.odb
+# make eco is the metal-only ECO of tools/eco.mk, which must never build the base layout, so the routed repair
+# stage has no target of its own name: make final builds it.
+$(filter-out eco,$(PNR_STAGES)): %: $(PNR_DIR)/%.odb
 
 # A stage runs again when the content of one of its inputs changed, which the stamp records; dates alone
 # never start it.
@@ -56,7 +58,7 @@ $(PNR_DIR)/%.odb: $(PNR_DIR)/stamps/%.sha
 
 $(addprefix redo-,$(PNR_STAGES)): redo-%:
 	rm -f $(PNR_DIR)/stamps/$*.sha
-	$(MAKE) $*
+	$(MAKE) $(PNR_DIR)/$*.odb
 
 # outline numbers from the synthesized netlist
 outline: $(PNR_DIR)/setup.odb

@@ -69,9 +69,10 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_DIR)/setting
 	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/$(SYNTH_TOP).log || true
 	cat $(SYNTH_DIR)/$(SYNTH_TOP).summary.rpt
 
-# equivalence of a netlist with the RTL
+# equivalence of a netlist with the RTL, guided by the stages of synthesis or by a copy in EQUIV_HINTS
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR := $(SYNTH_DIR)/equiv
+EQUIV_HINTS ?= stages
 
 equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(SYNTH_LIBS) tools/equiv.yaml
 	rm -rf $(EQUIV_DIR)/reference $(EQUIV_DIR)/netlist $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/report.json
@@ -80,7 +81,7 @@ equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(SYNTH_LIBS) tools/
 	    --findings $(EQUIV_DIR)/reference/findings.txt -o $(EQUIV_DIR)/reference/$(SYNTH_TOP).v --threads $(THREADS) $(RTL_FILES)
 	perl -0pe 's/(module\s+$(SYNTH_TOP)\s*\([^;]*?)\s*,\s*scan_out\b/$$1/; s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;/$$1wire$$2 scan_out;/m' \
 	    $(EQUIV_NETLIST) >$(EQUIV_DIR)/netlist/$(SYNTH_TOP).v
-	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
+	sed "s|^hints: .*|hints: ['$(EQUIV_HINTS)']|" tools/equiv.yaml >$(EQUIV_DIR)/job.yaml
 	echo "liberty_files: [$(subst $(space),$(comma) ,$(realpath $(SYNTH_LIBS)))]" >>$(EQUIV_DIR)/job.yaml
 	echo "threads: $(THREADS)" >>$(EQUIV_DIR)/job.yaml
 	cd -P $(EQUIV_DIR) && eqcheck --config job.yaml
