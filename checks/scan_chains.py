@@ -10,7 +10,7 @@ CHECK = "scan-shift"
 
 
 def trace_chain(connectivity, chain, args):
-    """Flops of one chain from scan-in to scan-out, and whether the chain inverts its data."""
+    """Flops of one chain from scan-in to scan-out, and the inversions on the way."""
     cells = connectivity.cells
     net = f"{args.scan_out}[{chain}]"
     seen = set()
@@ -47,13 +47,13 @@ def trace_chain(connectivity, chain, args):
             continue
         raise CheckError(f"chain {chain} runs through {instance.cell} {instance.name} pin {pin}")
     flops.reverse()
-    return flops, inversions % 2
+    return flops, inversions
 
 
 def write_bench(path, chains, cycles, patterns, args):
     count = len(chains)
     lengths = ", ".join(str(len(flops)) for flops, _ in chains)
-    inverts = ", ".join(str(invert) for _, invert in chains)
+    inverts = ", ".join(str(inversions % 2) for _, inversions in chains)
     words = ",\n    ".join(f"{cycles}'h{pattern:x}" for pattern in patterns)
     ports = "\n".join(f"    .{name}({name})," for name in (
         "core_clk", "core_rst_n", "s_axis_tdata", "s_axis_tuser", "s_axis_tlast", "s_axis_tvalid", "s_axis_tready",
@@ -157,6 +157,7 @@ def main():
     parser.add_argument("--shift-pin", default="SI")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--spare-prefix", default="spare_g")
+    parser.add_argument("--taken", action="append", default=[], help="spare flop that an ECO joined to a chain")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -174,10 +175,16 @@ def main():
         if len(chained) != len(set(chained)):
             raise CheckError("a flop lies on two chains")
 
-        # spare flops stay off the chains until an ECO takes one
-        spares = {name for name in scan_flops if name.startswith(args.spare_prefix)}
+        # spare flops stay off the chains until an ECO takes one, which then must be on one
+        taken = set(args.taken)
+        unknown = taken - scan_flops
+        if unknown:
+            raise CheckError(f"taken spare flop {sorted(unknown)[0]} is no scan flop of the netlist")
+        spares = {name for name in scan_flops if name.startswith(args.spare_prefix)} - taken
         if spares & set(chained):
             raise CheckError(f"spare flop {sorted(spares & set(chained))[0]} lies on a chain")
+        if taken - set(chained):
+            raise CheckError(f"taken spare flop {sorted(taken - set(chained))[0]} is on no chain")
         scan_flops -= spares
         missing = scan_flops - set(chained)
         if missing:
@@ -194,12 +201,17 @@ def main():
         output = Path(args.output)
         output.mkdir(parents=True, exist_ok=True)
         with open(output / "chains.txt", "w") as handle:
-            for chain, (flops, invert) in enumerate(chains):
-                handle.write(f"chain {chain} length {len(flops)} invert {invert}: {' '.join(flops)}\n")
+            for chain, (flops, inversions) in enumerate(chains):
+                handle.write(f"chain {chain} length {len(flops)} invert {inversions % 2}: {' '.join(flops)}\n")
+        with open(output / "lengths.txt", "w") as handle:
+            for chain, (flops, inversions) in enumerate(chains):
+                taken_here = sorted(taken & set(flops))
+                handle.write(f"chain {chain} length {len(flops)} inversions {inversions} invert {inversions % 2} "
+                             f"spares {','.join(taken_here) or '-'}\n")
         write_bench(output / "scan_shift_tb.sv", chains, cycles, patterns, args)
         print(f"{CHECK}: netlist {args.netlist}, {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
-              f"{len(chained)} of {len(scan_flops)} scan flops chained, {len(spares)} spare flops left out, "
-              f"{cycles} shift cycles")
+              f"{len(chained)} of {len(scan_flops)} scan flops chained, {len(taken)} taken spare flops among them, "
+              f"{len(spares)} spare flops left out, {cycles} shift cycles")
         return 0
 
     return run_check(CHECK, body)

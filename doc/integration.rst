@@ -180,7 +180,9 @@ routed netlist. The SRAMs are not scanned and have no test bypass, so in capture
 registers take the SRAMs' outputs, which the pattern set must treat as unknown unless it models the macros.
 
 The scan flops have only an inverting output, so the data invert at every flop, and a chain returns its input
-inverted when it holds an odd number of inversions. The pattern set must allow for it.
+inverted when it holds an odd number of inversions. The pattern set must allow for it. The table below is that
+of the released layout. A metal-only ECO that takes a spare flop lengthens one chain and turns its output
+inversion, and its own scan description replaces the table for the ECO's layout (see Spare cells).
 
 .. include:: integration_tables.rst
    :start-after: .. begin scan
@@ -243,15 +245,19 @@ least. Groups beside the slices keep 10 um from the south edge, where the pins a
 Every input of a group, the clock pins of its flop and clock gate among them, is tied to the group's low tie
 cell, and every output is open. The logic cells, the tie cells and the tie net are ``dont_touch``, so that
 no repair sizes, buffers or removes them. The flop and the clock gate are not, because a ``dont_touch`` flop
-stops the clock tree builder. A tied clock keeps the tree away from them, so the spares draw leakage only. The spare
-flops stand outside the scan chains (``SE`` and ``SI`` tied low), and a flop that an ECO takes stays outside
-them. The gated-flop check counts the 37 spare flops as flops behind no clock gate, because their clock comes
-from a tie cell.
+stops the clock tree builder. A tied clock keeps the tree away from them, so the spares draw leakage only. An
+unused spare flop stands outside the scan chains (``SE`` and ``SI`` tied low). The gated-flop check counts the
+37 spare flops as flops behind no clock gate, because their clock comes from a tie cell.
 
 An ECO connects a spare flop to a net of the clock tree: to the nearest net below the existing clock gate
 that its RTL names, or, for an ungated register, through its group's clock gate, whose clock joins the nearest
-leaf of the ungated tree and whose enable goes to the group's high tie cell. The README, section Making a
-metal-only change, gives the procedure.
+leaf of the ungated tree and whose enable goes to the group's high tie cell. The flop also joins a scan chain.
+The link between two chain flops that its detour lengthens least is cut, the flop before it drives the
+spare's ``SI`` and the spare's ``QN`` drives the ``SI`` of the flop after it, and the spare's ``SE`` leaves
+the tie for the shift enable net of that flop. The chain is then one flop longer and holds one more
+inversion, so its output inversion is the opposite of the table under Scan. The ECO writes the chains of
+its own layout, with their lengths and inversions, and shifts every chain of its netlist in simulation. The
+README, section Making a metal-only change, gives the procedure.
 
 SRAM views
 ----------

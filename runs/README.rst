@@ -361,3 +361,36 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,199
+   * - eco3
+     - metal-only ECO ``sof_rowerr`` again on a copy of L10 with the stage of release 1.3
+       (``eco_rehearsals.rst``): the same DEF and netlist as eco1, chains as the base, the equivalence check
+       proves it; SIGNOFF PARTIAL, 22 checks pass, 9 expected figures met
+     - sign-off
+     - +11.0
+     - 0
+     - +13.3
+     - n/a
+     - 0 deck markers
+     - 23,199
+   * - eco4
+     - metal-only ECO ``frame_error`` again on a copy of L10, its new register reset: the spare flop on scan
+       chain 9, which shifts in simulation, 7 spare gates, 22 nets routed again; the equivalence check proves
+       it; SIGNOFF PARTIAL, 22 checks pass, frozen counts one cell added
+     - sign-off
+     - +11.0
+     - 0
+     - +8.0
+     - n/a
+     - 0 deck markers
+     - 23,199
+   * - eco5
+     - control for eco4: the ``frame_error`` patch of release 1.2 with the stage of release 1.3 on the copy of
+       L10, the same scan link as eco4 and the hold buffers of eco2; SIGNOFF PARTIAL, 22 checks pass, no cell
+       added, 9 expected figures met
+     - sign-off
+     - +11.0
+     - 0
+     - +13.3
+     - n/a
+     - 0 deck markers
+     - 23,199

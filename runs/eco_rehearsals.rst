@@ -135,3 +135,187 @@ case's window list::
 
 The router's own check found no violation after either edit.
 
+Reruns with scan links and register pairs (release 1.3)
+-------------------------------------------------------
+
+Both cases were made again with the stage of release 1.3 on a copy of the layout folder of L10, whose routed
+DEF is the base of the runs above, with 4 threads for each tool of the stage and 4 cores for sign-off. The
+stage now joins each spare flop that it takes to a scan chain and checks the chains of its netlist, and it
+writes each new register with its spare flop for the equivalence checker. The ``frame_error`` patch also
+resets its new register (section Reset of the new register below). For each case::
+
+    make eco ECO_CASE=CASE ECO_NAME=l10_CASE PNR_DIR=FOLDER THREADS=4
+    make eco-equivalence ECO_CASE=CASE ECO_NAME=l10_CASE PNR_DIR=FOLDER THREADS=4
+    make eco-signoff ECO_CASE=CASE ECO_NAME=l10_CASE PNR_DIR=FOLDER THREADS=4 ECO_JOBS=4
+
+Before the runs, ``make -n eco`` with these settings listed every layout stage of the base folder. The layout
+flow's routed repair stage had a make target of the same name, ``eco``, so the call also remade the base's
+stages, whose stamps hold the threads and the folder. That target is gone (``make final`` and
+``make redo-eco`` build the stage), and ``make -n`` then listed no layout stage. The results are in
+``build/eco/l10_CASE`` and ``build/signoff/eco_l10_CASE``, and the folders of runs ``eco1`` and ``eco2`` stay
+as they were. The runs are ``eco3`` (``sof_rowerr``) and ``eco4`` (``frame_error``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``sof_rowerr``, eco3
+     - ``frame_error``, eco2 (1.2)
+     - ``frame_error``, eco4
+   * - spares used
+     - the same 9 as eco1
+     - 5 and 2 for hold
+     - 8: ``NOR2``, ``AOI21`` and both ``INV`` of group 14 and its flop, ``AOI21`` of group 33, ``AOI21`` and
+       ``NOR2`` of group 34; the clock gate and high tie of group 14
+   * - the new register's clock
+     - none
+     - below ``u_linebuf.u_gate1``, net ``clknet_leaf_2__011759_``
+     - through ``spare_g14_clock_gate`` from the ungated leaf ``clknet_leaf_38_core_clk``
+   * - scan link
+     - none
+     - none
+     - chain 9, from ``u_linebuf.tap_off[6]$_DFF_P_`` to ``u_linebuf.distance2[27]$_DFF_P_``, no detour;
+       ``SE`` on ``net506`` of the shift enable tree
+   * - chain 9: flops, inversions, output inverted
+     - 665, 667, yes
+     - 665, 667, yes
+     - 666, 668, no
+   * - scan shift simulation of the ECO netlist
+     - 16 chains returned their patterns
+     - not run
+     - 16 chains returned their patterns, 1348 cycles, 10,930 bits
+   * - pins moved, nets routed again
+     - 27, 22
+     - 21, 15
+     - 31, 22
+   * - hold at FF by the flow's extraction: the new register's input, the spare's ``SI``, the next flop's
+       ``SI``
+     - n/a
+     - +29.0 ps with 2 hold buffers, no link
+     - +8.1 ps, +10.7 ps, +44.0 ps (+42.5 before), no hold buffer
+   * - sign-off hold, worst of each mode (func and shift alike)
+     - +13.3 ps at FF, as the base
+     - +13.3 ps at FF
+     - +8.0 ps at FF, ``u_linebuf.eol0`` to the spare's ``D``; +19.6 ps at TT, the new link into the spare's
+       ``SI``
+   * - sign-off setup, func at SS
+     - +11.0 ps
+     - +11.0 ps
+     - +11.0 ps
+   * - frozen: cells added, removed, moved; items unchanged
+     - 0, 0, 0; 9 of 9
+     - 0, 0, 0; 9 of 9
+     - 1, 0, 0; 9 of 9 (see below)
+   * - ``make eco-equivalence``
+     - EQUIVALENT (exit 0), 21 s
+     - INCONCLUSIVE (exit 2)
+     - EQUIVALENT (exit 0), 25 s
+   * - sign-off run
+     - SIGNOFF PARTIAL, 22 passed
+     - SIGNOFF PARTIAL, 22 passed
+     - SIGNOFF PARTIAL, 22 passed
+   * - ``expected.txt``
+     - 9 figures as expected
+     - 9 figures as expected
+     - 8 of 9 as the file stood (``cells_added`` 1, not 0); 9 of 9 after the change below
+   * - ``make eco`` from the base, synthesis and scan check included
+     - 59 s
+     - 66 s
+     - 56 s
+   * - ``make eco-signoff`` on 4 cores, beside other runs on the machine
+     - 21 minutes
+     - 7 minutes
+     - 25 minutes
+
+The rerun of ``sof_rowerr`` wrote the same DEF and netlist as ``eco1``, byte for byte, although the router
+ran on 4 threads where ``eco1`` ran on 8. Its patch takes no flop, so its chains are those of the base, which
+its scan check confirmed.
+
+Scan link
+~~~~~~~~~
+
+``spare_g14_flop`` lies inside the box spanned by the two flops of a link of chain 9, so cutting that link
+adds no length by Manhattan distance. The chain grew from 665 to 666 flops and from 667 to 668 inversions (two
+inverters of the link repeaters among them), so ``scan_out[9]`` now returns its input uninverted. The other 15
+chains are those of the base. The scan check read the chains of the ECO netlist and of the base, and
+``scripts/eco_patch.py scan`` found the spare between the two flops of its link::
+
+    spare_g14_flop (u_linebuf.frame_rowerr) is flop 126 of chain 9, between u_linebuf.tap_off[6]$_DFF_P_ and
+    u_linebuf.distance2[27]$_DFF_P_
+    scan-shift: PASS 16 chains shifted 1348 cycles, 10930 bits compared, 0 chains wrong
+
+No hold buffer was needed: the flow read +10.7 ps at the spare's ``SI`` and +44.0 ps at the next flop's
+``SI``, both over the stage's 5 ps margin. Sign-off's slack check timed the shift mode at SS, TT and FF with
+the link in place, and its worst hold path at TT is the new link into the spare's ``SI`` (+19.6 ps).
+
+The scan check was seen to fail on bad inputs. ``make eco-scan-faults`` on ``frame_error`` opened the spare's
+``SI`` and, in a second copy, tied its ``SE`` low again::
+
+    scan-shift: FAIL chain 9 is open after 541 flops from its output
+    scan-shift: FAIL 1 chains did not return their pattern; 16 chains shifted 1348 cycles, 10930 bits
+    compared, 1 chains wrong
+
+Run on the base netlist with the spare named as taken, the check failed with "taken spare flop spare_g14_flop
+is on no chain", and on the ECO netlist without it with "spare flop spare_g14_flop lies on a chain".
+
+Equivalence of the new register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equivalence checker pairs the registers of the netlist with those of the RTL by the record that synthesis
+writes of each register and its cell. The ECO's synthesis names ``u_linebuf.frame_rowerr$_DFF_P_`` there, but
+in the ECO netlist the register is the cell ``spare_g14_flop``, so the checker found no partner, could not
+decide the point that rests on it and found no relation between the registers. The spare cannot be renamed:
+sign-off's frozen placement compares the cells of the start and the end by name, so a renamed spare is one
+cell removed and one added. The stage now writes each new register with its spare flop (``patch/pairs.txt``),
+and ``make eco-equivalence`` gives the checker a copy of the record in which the register's cell is the spare.
+The miss of release 1.2 came from the pairing alone. On the netlist of ``eco2``, unchanged, the checker ended
+INCONCLUSIVE after 663 s with the record as synthesis wrote it and EQUIVALENT after 19 s with the pairing, in
+the same job on 4 threads. Both reruns ended EQUIVALENT.
+
+Reset of the new register
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Luverne-DOF specification, sections Pipeline and Scan and reset, gives valid bits, counters and state a
+synchronous reset from the reset tree, and leaves only the datapath registers without one, since valid bits
+mask them. ``frame_rowerr`` is no datapath register: it carries the row errors of a frame from row to row,
+and no valid bit masks it. The patch of release 1.2 gave it no reset, which breaks that rule, and its clear at
+frame start sat under the gate of the line buffer's first stage, whose enable (``advance`` and a beat) is low
+in reset, so even a reset term there could not act. The patch now moves the register beside that stage's valid
+bit, in the ungated block whose reset clears it, and loads it on ``advance`` with a beat, as before. Synthesis
+made it a register with a synchronous reset and an enable (``u_linebuf.frame_rowerr$_SDFFE_PP0P_``). The spare
+flop ``SDFHx1`` has no reset pin, so the reset and the enable are logic on spare gates in front of its ``D``:
+the patch grew from 4 to 7 gates, over groups 14, 33 and 34. An ungated register is clocked through its
+group's own gate, whose enable goes to the group's high tie, a path of the stage that no rehearsal had taken
+before. The project's four-state reset simulation passed on the RTL of either patch (no control output
+unknown after reset), so the missing reset showed at no output there, and the rule alone decided the change.
+
+Sign-off's frozen check of ``eco4`` counted one cell added, where ``expected.txt`` asked for none, while its
+placement and base-layer items found no change, and the cells of its own start and final exports are the same
+by name and master. The run's other figures were as expected. A control run, ``eco5``, made the patch of
+release 1.2 with the new stage, from a case folder outside the repository that holds the ``rtl.patch`` and
+``expected.txt`` of release 1.2, at 2 threads and 2 cores (``build/eco/l10_frame_error_12``). It took the same
+scan link, and the same hold buffers as ``eco2``, and its sign-off counted no cell added, with 9 figures as
+expected. The scan link therefore changes no figure. What ``eco4`` adds over ``eco5`` is the register's clock
+through its group's gate, which joins the clock tree, and the group's high tie, which now drives a net. The
+case's ``expected.txt`` now asks for one cell added, with that reason, and the comparison step of
+``make eco-signoff``, run again by hand on the report of ``eco4``, found 9 figures as expected.
+
+Misses and what was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The rerouted wires were not screened with further draws of the deck. ``scripts/eco_patch.py windows`` lists
+  10 windows for ``sof_rowerr``, the same as ``eco1``, and 23 for ``frame_error``: c13r09 to c13r11, c14r09 to
+  c14r12, c15r05 to c15r12, c16r11, c17r10, c17r11, c18r07 to c18r10 and c19r07. Each sign-off run's own
+  draw of 76 windows passed.
+* The new register's input holds +8.0 ps at FF in sign-off, the block's worst hold after the edit, where the
+  base has +13.3 ps. It lies over the stage's margin of 5 ps, so no buffer went in. The clock arrives later
+  through the group's gate, which costs that margin.
+* The bench was not run on the changed function, and the reset of ``frame_rowerr`` was checked only by the
+  equivalence checks against the patched RTL.
+* The stage takes only links from one chain flop's ``QN`` straight to the next one's ``SI``, each at most
+  once. A link through a repeater, the ends of a chain and two spare flops in one link were not tried, and
+  no link missed hold, so the stage's hold buffers on a scan link were never placed.
+* Which of the two, the group's gate or its high tie, the frozen check counts as the added cell was not
+  found out.
+* Both reruns were made on L10. The base layout of the next release was not used.

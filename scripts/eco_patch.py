@@ -574,6 +574,47 @@ def map_patch(args):
             connect(clock_gate, "ENA", high(group))
         connect(flop, "QN", f"{args.prefix}_{flop}_qn")
 
+    # A taken flop joins the chain link that its detour lengthens least. The link from one chain flop's QN to
+    # the next one's SI is cut there and rejoined through the spare's SI and QN, so the chain gains one flop
+    # and one inversion, and the spare's SE leaves its tie for the shift enable net of the next flop.
+    links = []
+    for instance in base.instances:
+        cell = cells.get(instance.cell)
+        if SPARE.match(instance.name) or cell is None or not cell.sequential or "SI" not in cell.pins:
+            continue
+        net = instance.pins.get("SI")
+        source = base_by_name.get(base_driver.get(net))
+        if source is None or SPARE.match(source.name) or source.pins.get("QN") != net:
+            continue
+        if "SI" not in cells[source.cell].pins:
+            continue
+        enable = instance.pins.get("SE")
+        if enable in (None, CONSTANT):
+            raise CheckError(f"chain flop {instance.name} has no shift enable net")
+        links.append((source.name, instance.name, net, enable))
+    if flops and not links:
+        raise CheckError("the base netlist has no link from one chain flop to the next")
+
+    def distance(first, second):
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    scan_links = {}
+    for key, flop in sorted(flops.items()):
+        spot = places[flop][1:]
+
+        def detour(link):
+            before, after = place_of(link[0]), place_of(link[1])
+            return distance(before, spot) + distance(spot, after) - distance(before, after)
+
+        link = min(links, key=lambda item: (detour(item), item[1]))
+        links.remove(link)
+        before, after, net, enable = link
+        connect(after, "SI", f"{args.prefix}_{flop}_qn")
+        connect(flop, "SI", net)
+        connect(flop, "SE", enable)
+        scan_links[flop] = {"register": key, "from": before, "to": after, "link": net, "enable": enable,
+                      "detour_um": round(detour(link), 2)}
+
     # changed points move to the patch's outputs
     for name, sink in sorted(sinks.items()):
         net = final_net(name)
@@ -592,9 +633,14 @@ def map_patch(args):
             pin, deficit = line.split()
             instance, _, pin_name = pin.replace("\\", "").rpartition("/")
             missing[(instance, pin_name)] = float(deficit)
+        # A buffer at a patch input fed by a base net also delays what the patch drives from it. Each scan
+        # link is a path of its own and gets its own buffers.
         base_nets = {source["net"] for source in record["inputs"].values() if source["kind"] == "base"}
-        entries = {key for key in missing if any(e[:2] == key and e[2] in base_nets for e in edits)}
-        chosen = entries or set(missing)
+        scan_pins = {(flop, "SI") for flop in scan_links} | {(link["to"], "SI") for link in scan_links.values()}
+        entries = {key for key in missing if key not in scan_pins
+                   and any(e[:2] == key and e[2] in base_nets for e in edits)}
+        others = {key for key in missing if key not in scan_pins}
+        chosen = (entries or others) | (set(missing) & scan_pins)
         buffer_master = next((m for m in spares if m.startswith("BUF")), None)
         if buffer_master is None:
             raise CheckError("no spare buffer for the hold repair")
@@ -619,10 +665,14 @@ def map_patch(args):
     Path(args.output).write_text("\n".join(lines) + "\n")
     spare_list = sorted(set(assignment.values()) | set(flops.values()) | set(buffers))
     report = {"spares": spare_list, "cells": {assignment[k]: mapped_by_cell(mapped, k) for k in assignment},
-              "flops": flops, "hold_buffers": buffers}
+              "flops": flops, "hold_buffers": buffers, "scan": scan_links}
     Path(args.report).write_text(json.dumps(report, indent=1) + "\n")
+    Path(args.pairs).write_text("".join(f"{key} {flop}\n" for key, flop in sorted(flops.items())))
     print(f"eco map: {len(assignment)} spare gates, {len(flops)} spare flops and {len(buffers)} spare hold buffers: "
           f"{' '.join(spare_list)}")
+    for flop, link in sorted(scan_links.items()):
+        print(f"eco map: {flop} joins the chain between {link['from']} and {link['to']} "
+              f"({link['detour_um']} um of detour), shift enable {link['enable']}")
     return 0
 
 
@@ -636,10 +686,11 @@ def delays(args):
     rows = Path(args.pins).read_text().splitlines()
     if not rows:
         raise CheckError(f"{args.pins} is empty")
+    # tied pins and shift enables are constant in both modes, so they have no path
     tied = set()
     for row in Path(args.edit).read_text().splitlines():
-        match = re.fullmatch(r"eco_connect \{(\S+)\} (\S+) \{(\S+_high)\}", row)
-        if match:
+        match = re.fullmatch(r"eco_connect \{(\S+)\} (\S+) \{(\S+)\}", row)
+        if match and (match.group(3).endswith("_high") or match.group(2) == "SE"):
             tied.add(f"{match.group(1)}/{match.group(2)}")
     for row in rows:
         match = re.fullmatch(r"(\S+) setup (\S+) hold (\S+)", row)
@@ -700,6 +751,66 @@ def expect(args):
     if failed:
         raise CheckError("; ".join(failed))
     print(f"eco expect: {len(wanted)} figures as expected")
+    return 0
+
+
+def read_lengths(path):
+    chains = {}
+    for row in Path(path).read_text().splitlines():
+        match = re.fullmatch(r"chain (\d+) length (\d+) inversions (\d+) invert ([01]) spares (\S+)", row)
+        if not match:
+            raise CheckError(f"{path}: cannot read '{row}'")
+        spares = [] if match.group(5) == "-" else match.group(5).split(",")
+        chains[int(match.group(1))] = (int(match.group(2)), int(match.group(3)), spares)
+    if not chains:
+        raise CheckError(f"{path} lists no chain")
+    return chains
+
+
+def scan(args):
+    """The chains of the ECO against those of the base: each taken spare flop lengthens its chain by one flop
+    and one inversion, between the two flops of the link that it took, and no other chain changes."""
+    base = read_lengths(args.base)
+    eco = read_lengths(args.eco)
+    links = json.loads(Path(args.spares).read_text())["scan"]
+    if sorted(base) != sorted(eco):
+        raise CheckError(f"the base has chains {sorted(base)} and the ECO {sorted(eco)}")
+    orders = {}
+    for row in Path(args.chains).read_text().splitlines():
+        head, _, flops = row.partition(": ")
+        orders[int(head.split()[1])] = flops.split()
+    placed = {}
+    for chain, (length, inversions, spares) in sorted(eco.items()):
+        for flop in spares:
+            placed[flop] = chain
+        added = len(spares)
+        if (length, inversions) != (base[chain][0] + added, base[chain][1] + added):
+            raise CheckError(f"chain {chain} has {length} flops and {inversions} inversions, the base "
+                             f"{base[chain][0]} and {base[chain][1]}, with {added} spare flops added")
+    if sorted(placed) != sorted(links):
+        raise CheckError(f"spare flops on chains {sorted(placed)}, taken {sorted(links)}")
+    lines = [f"# scan chains of the ECO, written by scripts/eco_patch.py scan from {args.eco}", ""]
+    for flop, link in sorted(links.items()):
+        order = orders[placed[flop]]
+        at = order.index(flop)
+        if order[at - 1:at + 2] != [link["from"], flop, link["to"]]:
+            raise CheckError(f"{flop} does not lie between {link['from']} and {link['to']} "
+                             f"on chain {placed[flop]}")
+        lines.append(f"{flop} ({link['register']}) is flop {at + 1} of chain {placed[flop]}, between {link['from']} "
+                     f"and {link['to']}")
+    lines.append("")
+    lines.append("chain  flops  inversions  output inverted  base flops  base inversions  spare flops")
+    for chain, (length, inversions, spares) in sorted(eco.items()):
+        lines.append(f"{chain:<5}  {length:<5}  {inversions:<10}  {'yes' if inversions % 2 else 'no':<15}  "
+                     f"{base[chain][0]:<10}  {base[chain][1]:<15}  {' '.join(spares) or '-'}")
+    Path(args.output).write_text("\n".join(lines) + "\n")
+    changed = sorted(set(placed.values()))
+    print(f"eco scan: {len(links)} spare flops on chains {' '.join(map(str, changed)) or '-'}, "
+          f"{len(eco) - len(changed)} chains as in the base")
+    for chain in changed:
+        length, inversions, _ = eco[chain]
+        print(f"eco scan: chain {chain} {base[chain][0]} -> {length} flops, output inverted "
+              f"{'yes' if base[chain][1] % 2 else 'no'} -> {'yes' if inversions % 2 else 'no'}")
     return 0
 
 
@@ -766,6 +877,7 @@ def main():
     two.add_argument("--stage-delay", type=float, default=8.0, help="hold gained by one spare buffer at FF, in ps")
     two.add_argument("--output", required=True, help="Tcl script of the edit")
     two.add_argument("--report", required=True)
+    two.add_argument("--pairs", required=True, help="each new register and the spare flop that holds it")
     three = sub.add_parser("delays")
     three.add_argument("--pins", required=True, help="slack of the moved pins after the edit")
     three.add_argument("--edit", required=True, help="the edit that was routed, whose tied pins have no path")
@@ -779,8 +891,15 @@ def main():
     five.add_argument("--nets", required=True, help="nets that the edit routed again, one a line")
     five.add_argument("--def", dest="defn", required=True, help="DEF of the ECO")
     five.add_argument("--output", required=True, help="window names, for drc_windows.py")
+    six = sub.add_parser("scan")
+    six.add_argument("--base", required=True, help="chain lengths of the base netlist, from the scan check")
+    six.add_argument("--eco", required=True, help="chain lengths of the ECO netlist")
+    six.add_argument("--chains", required=True, help="flops of each chain of the ECO netlist")
+    six.add_argument("--spares", required=True, help="the spares report of map")
+    six.add_argument("--output", required=True)
     args = parser.parse_args()
-    commands = {"find": find, "map": map_patch, "delays": delays, "expect": expect, "windows": windows}
+    commands = {"find": find, "map": map_patch, "delays": delays, "expect": expect, "windows": windows,
+                "scan": scan}
     try:
         return commands[args.command](args)
     except (CheckError, OSError, ValueError, KeyError) as error:

@@ -4,8 +4,10 @@ include = "signoff/luverne_dof.limits.toml"
 name = "luverne_dof-eco-$case"
 design = "build/eco/$case/design.json"
 
+# base is the folder of the released layout that the ECO starts from (-D base=... for another)
 [vars]
 case = "sof_rowerr"
+base = "build/pnr"
 
 [limits]
 size_ratio = 0.75
@@ -18,7 +20,7 @@ gds = "build/eco/$case/luverne_dof.gds"
 # The ECO may change the signal wires and vias from M1 (the landings of V1 on cell pins) to M7, V1 to V6.
 # layers names what must stay: the supply layers above them and their vias.
 [frozen]
-start = "build/pnr/final/luverne_dof.def"
+start = "$base/final/luverne_dof.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
 reason = "a metal-only change: spare cells are wired into the logic on the signal layers, and nothing else moves"
