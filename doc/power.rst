@@ -1,9 +1,9 @@
 Luverne-DOF power note
 ======================
 
-Power is measured at TT on the routed netlist of layout L10 with its extracted parasitics, from the activity
-of three testbench runs and two diagnostic runs, by ``make check-power`` after run ``full13``. Standard-cell
-power is the total less the SRAMs. The spare cells of L10 draw 0.000 mW in every run. The SRAM power rests on
+Power is measured at TT on the routed netlist of layout L11 with its extracted parasitics, from the activity
+of three testbench runs and two diagnostic runs, by ``make check-power`` after run ``l11t``. Standard-cell
+power is the total less the SRAMs. The spare cells of L11 draw 0.000 mW in every run. The SRAM power rests on
 the SRAM's typical Liberty view, which charges 1.345 pJ on every clock edge whatever its enables do, and is an
 estimate.
 
@@ -21,44 +21,44 @@ estimate.
      - Total (mW)
    * - workload
      - 1565 to 6077
-     - 17.69
-     - 18.41
-     - 10.01
-     - 46.11
+     - 17.73
+     - 19.17
+     - 9.94
+     - 46.83
      - 63.93
-     - 110.04
+     - 110.76
    * - idle
      - 958 to 15757
      - 0.24
-     - 0.09
-     - 1.39
-     - 1.72
+     - 0.11
+     - 1.08
+     - 1.44
      - 63.93
-     - 65.65
+     - 65.37
    * - partial
      - 1565 to 6077
-     - 9.16
-     - 9.12
-     - 6.74
-     - 25.01
+     - 9.19
+     - 9.75
+     - 6.38
+     - 25.32
      - 63.93
-     - 88.94
+     - 89.25
    * - partial_focus
      - 1565 to 6077
-     - 4.65
-     - 3.57
-     - 5.19
-     - 13.41
+     - 4.67
+     - 4.18
+     - 4.68
+     - 13.53
      - 63.93
-     - 77.34
+     - 77.46
    * - partial_near
      - 1565 to 6077
-     - 12.66
-     - 13.59
-     - 7.95
-     - 34.20
+     - 12.69
+     - 14.32
+     - 7.68
+     - 34.70
      - 63.93
-     - 98.13
+     - 98.63
 
 The workload run is the full load: every pixel out of focus with CoC spread over the whole range, random RGB,
 rows back to back and the sink always ready. The idle window is 20,000 cycles with ``s_axis_tvalid`` low after
@@ -76,29 +76,30 @@ of row and only its small-blur kind, with the partial run's schedule, and are me
      - Limit
      - With SRAM power
    * - idle to full load
-     - 3.7%
+     - 3.1%
      - 15%
-     - 59.7%
+     - 59.0%
    * - partial load to full load
-     - 54.2%
+     - 54.1%
      - 50%
-     - 80.8%
+     - 80.6%
    * - in-focus rows to full load
-     - 29.1%
+     - 28.9%
      - n/a
-     - 70.3%
+     - 69.9%
    * - small-blur rows to full load
-     - 74.2%
+     - 74.1%
      - n/a
-     - 89.2%
+     - 89.0%
    * - full load
-     - 100% (46.1 mW)
+     - 100% (46.8 mW)
      - n/a
-     - 100% (110.0 mW)
+     - 100% (110.8 mW)
 
 The idle ratio is met. The partial-load ratio is not and stands in the pending list. Layout L9, before the
-spare cells, gave 54.0% (46.8 and 25.3 mW, run ``full10``): in L10 the clock tree above the gates holds more
-buffers and costs 0.31 mW more at every load (run record Spare cells in layout L10). Layout L7, before the
+spare cells, gave 54.0% (46.8 and 25.3 mW, run ``full10``), and layout L10, whose clock tree above the gates
+held 27 more buffers and cost 0.31 mW more at every load, 54.2% (46.1 and 25.0 mW, run ``full13``). L11 has
+L9's tree again (run record Layout L11). Layout L7, before the
 pass rings and the window's reach gating, gave 60.7% (49.2 and 29.9 mW, run ``full7``), and layout L8, before
 the short reciprocal, 56.2% (47.9 and 26.9 mW, run ``full8``).
 

@@ -394,3 +394,24 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,199
+   * - L11
+     - L10's spare groups created after legalization and moved into free sites with the logic locked, so the
+       logic keeps L9's placement and the tree above the gates L9's 64 buffers; a data port whose buffer the
+       route-stage repair took out gets one again (``layout_tree.rst``)
+     - GDS
+     - -0.6
+     - -0.6
+     - +11.1
+     - 1, by 1 track
+     - 0
+     - 23,348
+   * - l11t
+     - ``signoff run --only slack,electrical,clocks,corners,parasitics,routing`` on L11: all six pass, port
+       skew 31.8 ps; ``make check-power`` after it: idle 3.1%, partial 54.1% (``layout_tree.rst``)
+     - sign-off
+     - +1.8
+     - 0
+     - +10.5
+     - n/a
+     - n/a
+     - 23,348
