@@ -98,13 +98,17 @@ $(HANDOFF_DIR)/$(PNR_TOP)_%.spef: $(PNR_DIR)/final.odb $(HANDOFF_SIGNOFF)/report
 	@python3 scripts/handoff_spef.py --run $(HANDOFF_SIGNOFF) --def $(PNR_DIR)/final/$(PNR_TOP).def \
 	    --corner $(signoff_corner_$*) --output $@
 
-# tables of the integration notes from the built layout and the last sign-off run, named by INTEGRATION_RUN
+# tables of the integration notes from the built layout and a sign-off run of it, named by INTEGRATION_RUN, whose
+# report is INTEGRATION_REPORT; the script stops if the report, the clock report or the scan check is of another
+# layout
 INTEGRATION_RUN ?= full10
+INTEGRATION_REPORT ?= build/signoff/luverne_dof/report.json
 
 .PHONY: integration-tables
 
 integration-tables:
-	python3 scripts/integration_tables.py --run $(INTEGRATION_RUN) --output doc/integration_tables.rst
+	python3 scripts/integration_tables.py --run $(INTEGRATION_RUN) --report $(INTEGRATION_REPORT) \
+	    --output doc/integration_tables.rst
 
 include tools/sim.mk
 

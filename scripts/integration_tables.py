@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -410,6 +411,30 @@ def read_report(path):
         raise Failure(f"{path}: {error}")
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def same_layout(args, report):
+    """Every input of the tables must be of the built layout: the sign-off run by the SHA-256 that its report
+    gives the DEF, the clock report and the scan check by the copies of the DEF and netlist that they read."""
+    routed = sha256(args.def_path)
+    inputs = report.get("inputs") if isinstance(report, dict) else None
+    recorded = inputs.get(args.def_path) if isinstance(inputs, dict) else None
+    if recorded != routed:
+        raise Failure(f"{args.report} is of another layout: it gives {args.def_path} the SHA-256 "
+                      f"{str(recorded)[:12]}, and the DEF has {routed[:12]}")
+    copies = [(Path(args.clock).parent / "clock" / Path(args.def_path).name, args.def_path),
+              (Path(args.chains).parent / "netlist.v", args.netlist)]
+    for copy, source in copies:
+        if not copy.is_file() or sha256(copy) != sha256(source):
+            raise Failure(f"{copy} is missing or differs from {source}: its check ran on another layout")
+
+
 def liberty_clock_paths(path, transition):
     text = "\n".join(read_lines(path))
     templates = {}
@@ -696,6 +721,7 @@ def main():
         pin_rows, die = signal_pins(layout, abstract, order, args.def_path, args.lef, args.pins)
         strap_rows, supply_pins = supply_straps(layout, read_sram_size(args.sram_lef), args.def_path)
         report = read_report(args.report)
+        same_layout(args, report)
         liberty_paths = {corner: liberty_clock_paths(args.liberty.format(corner=corner), args.transition)
                          for corner in CORNERS}
         clock = read_clock_report(args.clock)
