@@ -231,15 +231,18 @@ spares come in groups of 13 cells, each of which holds one of every kind that su
      - 1 each
      - the low tie holds every input of the group, and the high one gives a constant 1 to a fix
 
-There are 37 groups, 481 cells, 0.7% of the 68,250 standard cells of layout L10. The placement stage creates
-them after global placement. One group stands at the centre of the logic of every 40 by 30 um bin that holds
-500 cells or more (26 groups), which spreads them over the logic south of the SRAM band and in the channels.
+There are 37 groups of 481 cells in all. The placement stage plans them on the global placement and creates
+them once the logic is legalized, each cell in a free site near its group's point, with every other cell held
+where it stands. Created earlier and legalized with the logic, as in layout L10, they moved the logic enough
+for the clock tree builder to draw a costlier tree above the clock gates (run record Layout L11). One group
+stands at the centre of the logic of every 40 by 30 um bin that holds 500 cells or more (26 groups), which
+spreads them over the logic south of the SRAM band and in the channels.
 Control logic is where a fix is likeliest, so one more group goes beside every control register that those
 leave more than 20 um away (11 groups). The control registers are those of the decoder, the input and output
 slices, the reset synchronizers, the line buffer's slot, row, tag and reach registers and the passes' valid,
 bypass, short, skip, tag and position registers, 722 in all. Every one of them lies within 25 um (Manhattan,
 from centre to centre) of a spare of each kind, which ``make check-floorplan`` proves on the placed layout
-(21.4 um at most in layout L10). Within 40 um a control register has four groups in the median and two at
+(23.9 um at most in layout L11). Within 40 um a control register has four groups in the median and two at
 least. Groups beside the slices keep 10 um from the south edge, where the pins and the port registers lie.
 
 Every input of a group, the clock pins of its flop and clock gate among them, is tied to the group's low tie

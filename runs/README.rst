@@ -415,3 +415,35 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - n/a
      - 23,348
+   * - eco6
+     - metal-only ECO ``sof_rowerr`` on L11 (``eco_rehearsals.rst``): 7 spare gates and a hold buffer, 21 nets
+       routed again, the equivalence check proves it; SIGNOFF FAIL, setup at SS misses by 3.8 ps where the
+       patch taps the base's worst path; 7 of 9 expected figures
+     - sign-off
+     - -3.8
+     - -3.8
+     - +10.5
+     - n/a
+     - 0 deck markers
+     - 23,348
+   * - eco7
+     - metal-only ECO ``frame_error`` on L11: the spare flop on scan chain 9, 7 spare gates and 3 hold buffers,
+       26 nets routed again, the equivalence check proves it; SIGNOFF PARTIAL, 22 checks pass, 9 expected
+       figures
+     - sign-off
+     - +1.8
+     - 0
+     - +10.5
+     - n/a
+     - 0 deck markers
+     - 23,348
+   * - full16
+     - ``signoff run --record`` on L11: SIGNOFF PASS, 30 checks, rebuilt (12 committed hand-off views) and
+       faults (6 of 6) among them; ``runs/signoff.csv`` holds L11's figures
+     - sign-off
+     - +1.8
+     - 0
+     - +10.5
+     - n/a
+     - 0 deck markers
+     - 23,348

@@ -319,3 +319,61 @@ Misses and what was not checked
 * Which of the two, the group's gate or its high tie, the frozen check counts as the added cell was not
   found out.
 * Both reruns were made on L10. The base layout of the next release was not used.
+
+Layout L11 (release 1.3)
+------------------------
+
+Both cases were made again from layout L11, the base of release 1.3, in ``build/pnr`` with the make targets
+of the README, 8 threads for the tools of the stage and 3 cores for sign-off, beside other runs. The runs are
+``eco6`` (``sof_rowerr``) and ``eco7`` (``frame_error``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``sof_rowerr``, eco6
+     - ``frame_error``, eco7
+   * - spares used
+     - 7 gates and 1 buffer for hold
+     - 7 gates, the flop of group 14 and 3 buffers for hold
+   * - scan link
+     - none
+     - chain 9, ``spare_g14_flop`` between ``u_linebuf.tap_off[6]$_DFF_P_`` and
+       ``u_linebuf.tap_off[0]$_DFF_P_``: 666 flops, output no longer inverted; 16 chains returned their
+       patterns in simulation
+   * - pins moved, nets routed again
+     - 25, 21
+     - 37, 26
+   * - ``make eco-equivalence``
+     - EQUIVALENT (exit 0), 19 s
+     - EQUIVALENT (exit 0), 22 s
+   * - sign-off setup, func at SS
+     - **-3.8 ps**, ``m_axis_tready`` to ``u_output_slice.m_axis_tuser[0]$_SDFFE_PP0P_``
+     - +1.8 ps, as the base
+   * - sign-off hold, worst
+     - +10.5 ps at FF, as the base
+     - +10.5 ps at FF, as the base
+   * - frozen: cells added, removed, moved; items unchanged
+     - 0, 0, 0; 9 of 9
+     - 1, 0, 0; 9 of 9
+   * - sign-off run
+     - **SIGNOFF FAIL**, 21 passed, slack failed
+     - SIGNOFF PARTIAL, 22 passed
+   * - ``expected.txt``
+     - **7 of 9**: ``checks_failed`` 1 and verdict FAIL
+     - 9 of 9
+   * - ``make eco``, ``make eco-signoff``
+     - 89 s, 34 minutes
+     - 90 s, 35 minutes
+
+``sof_rowerr`` misses setup on L11. Its patch takes one input from ``_052715_``, the output of the OR gate
+``_106459_``, which lies on the base's worst path at SS, from ``m_axis_tready`` through three hold buffers to
+``m_axis_tuser[0]``, with +1.8 ps of slack. The spare ``OAI21`` that it drives lies 3.6 um away, but its pin
+and wire raise that net from 1.09 to 2.48 fF, which costs the OR gate 4.1 ps and the next gate 1.5 ps, and the
+path ends 3.8 ps late. On L10, whose same path had +11.0 ps, the case passed. No other base net carries that
+value, and the stage repairs no setup, so the miss stands in the record as it is. The case passed every other
+check, and its make target stopped with the failed run before the comparison step, which was then run by hand
+with the output above.
+
+The deck's draws for the windows that the rerouted wires cross are in the section that follows.
