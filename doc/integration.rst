@@ -6,7 +6,7 @@ compositor, which blends the blurred image with the sharp one. This note gives w
 what it can rely on. The ports and their rules are in the Luverne-DOF interface, and the design and its physical
 plan are in the Luverne-DOF specification.
 
-Figures taken from the layout come from sign-off run full13 on layout L10. The tables that hold them are generated
+Figures taken from the layout come from sign-off run full17 on layout L11. The tables that hold them are generated
 from the build outputs by ``make integration-tables``, which stops if an input is missing or cannot be read, so
 a new layout gets new tables.
 
@@ -161,9 +161,8 @@ reading gave 21.7% on layout L3).
 
 The SoC must connect to every M9 strap of each net at least at these points. With fewer or other points the
 drop in the table does not hold, and the analysis must be run again with the SoC's points. The block's limit is
-its share of the SoC's budget, and the SoC's drop to these points adds to it. In run full13 the worst drop of
-VSS lies at an SRAM, whose current rests on the SRAM's typical view (see SRAM views), and that of VDD at a
-buffer of the clock tree. The Luverne-DOF power
+its share of the SoC's budget, and the SoC's drop to these points adds to it. In run full17 the worst drop of
+each net lies at an SRAM, whose current rests on the SRAM's typical view (see SRAM views). The Luverne-DOF power
 note gives the block's power at TT, SRAMs included. The SRAM's Liberty charges its clock energy on every cycle,
 so the SRAMs' share does not fall when the block is idle. The partial-load power target of the requirements is
 not met, as listed in the Status table of the top-level Luverne-DOF document.
@@ -174,7 +173,7 @@ Scan
 ``scan_en`` is held at 0 in function and at 1 for shift. Capture runs with ``scan_en`` at 0. ``scan_en`` also
 opens every clock gate, so the whole block shifts. The shift mode is timed at a period of 10 ns (100 MHz), with
 the same clock uncertainty and derates as the function mode and with the port delays of the shift column in
-the Luverne-DOF interface, section Port timing, counted from the same mean arrival. Sign-off run full13 passed
+the Luverne-DOF interface, section Port timing, counted from the same mean arrival. Sign-off run full17 passed
 setup and hold in both modes at every corner. The chains are stitched after placement, so their order is in the
 routed netlist. The SRAMs are not scanned and have no test bypass, so in capture the line buffer's read
 registers take the SRAMs' outputs, which the pattern set must treat as unknown unless it models the macros.
@@ -318,14 +317,15 @@ the layout is there (``make signoff-run``), and ``make check-views`` reads them 
    * - power note
      - The power at full, idle and partial load, also with the SRAMs included.
 
-The hand-off SPEF files are the sign-off run's own extraction of the routed layout, copied from the run's
-``parasitics/`` folder (``build/signoff/luverne_dof``, which ``make signoff-run`` writes, or the folder given
-as ``HANDOFF_SIGNOFF``). ``make handoff`` takes them only from a run whose report gives the routed DEF the
+The hand-off SPEF files are sign-off's own extraction of the routed layout, copied from the ``parasitics/``
+folder of a run of sign-off's parasitics check alone (``build/signoff/handoff``, which ``make handoff`` starts
+when that folder holds no passing extraction of the routed DEF, or the folder given as ``HANDOFF_SIGNOFF``). ``make handoff`` takes them only from a run whose report gives the routed DEF the
 same SHA-256 as the DEF of the build, and stops on a missing file or a run of another layout. The hand-off SDC
 files measure each corner's arrival with the same file, so their arrivals are those of the parasitics that
-sign-off timed. On L10 with sign-off run ``full13`` the hand-off means lie within 0.1 ps of the run's (419.66
-against 419.61 ps at SS, 296.47 against 296.38 ps at TT, 227.38 against 227.33 ps at FF), and
-``make check-views`` found each hand-off SPEF identical to the run's. On L9 with run ``full12`` they did too.
+sign-off timed. On L11 with sign-off run ``full17`` the hand-off means lie within 0.1 ps of the run's (421.01
+against 421.08 ps at SS, 292.82 against 292.77 ps at TT, 221.25 against 221.19 ps at FF), and
+``make check-views`` found each hand-off SPEF identical to the extraction run's. On L10 with run ``full13``
+and on L9 with run ``full12`` they did too.
 
 In shift mode the check reads the cell Liberty without the clock gate's conditional arcs, because with
 ``SE`` held at 1 the timer passes no clock edge through the gate, and an integrator's timer with the stock

@@ -447,3 +447,23 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,348
+   * - full17
+     - ``make signoff`` from a clean checkout of ``14092ec`` (release 1.3) with an empty ``HOME``: SIGNOFF PASS,
+       31 checks, the record among them; the project's checks pass but the partial-load ratio (54.1%);
+       ``make check-clock`` 30.8 ps, ``make check-views`` pass
+     - sign-off
+     - +1.8
+     - 0
+     - +10.5
+     - n/a
+     - 0 deck markers
+     - 23,348
+   * - full18
+     - ``signoff run --release`` on the same checkout: SIGNOFF PASS, 31 checks
+     - sign-off
+     - +1.8
+     - 0
+     - +10.5
+     - n/a
+     - 0 deck markers
+     - 23,348

@@ -157,3 +157,7 @@ full load, in the registers and the logic outside the clock tree, and comes from
 differ between L9 and L11 after the spare groups took free sites and the port buffers came back. No run looked
 further into it. Setup at SS is 9.2 ps below L10's and 6.2 ps below L9's, and no run looked for the cause. The
 port skew is L9's, inside the 37.0 ps that sign-off allows.
+
+The whole sign-off runs ``full16`` (``--record``) and ``full17`` (``make signoff`` from a clean checkout) on
+L11 gave the same setup, hold, port skew and IR figures as run ``l11t``, and ``make check-clock`` after
+``full17`` put the farthest port register 30.8 ps from the mean (limit 37.0 ps).
