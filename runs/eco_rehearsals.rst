@@ -376,4 +376,71 @@ value, and the stage repairs no setup, so the miss stands in the record as it is
 check, and its make target stopped with the failed run before the comparison step, which was then run by hand
 with the output above.
 
-The deck's draws for the windows that the rerouted wires cross are in the section that follows.
+Deck over the rerouted wires of eco6 and eco7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/eco_patch.py windows`` listed the windows that the rerouted wires cross on L11: 8 for
+``sof_rowerr`` (c23r01, c24r01, c25r00 to c25r03, c26r02, c26r03) and 22 for ``frame_error`` (c13r09 to
+c13r11, c14r08 to c14r13, c15r05 to c15r13, c16r07, c17r07, c18r07 and c19r07). The windows of L10's rerun
+that no draw reached, c16r11, c18r07 and c18r10, are thus not crossed on L11 but for c18r07.
+
+A seed draws the same windows on an ECO's layout as on its base, whose cells are the same: the draw of each
+ECO sign-off run and of each seed below, cut by ``scripts/drc_windows.py --cut 76 --list``, equals the draw of
+the base with that seed. The seeds were therefore chosen from the windows that the screened seeds of run
+``drc11`` cut on L11 (``runs/layout_drc.rst``, section Layout L11), so that each covers windows still wanted,
+and each ran as a whole draw of the ECO configuration::
+
+    signoff run signoff/luverne_dof_eco.toml -D case=CASE --only drc --seed N -j 3 \
+        --out build/signoff/eco_CASE_l11_drc_seedN
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 40 30
+
+   * - Case
+     - Draw
+     - Wanted windows that it holds
+     - Deck result
+   * - ``sof_rowerr``
+     - eco6's own
+     - c25r01, c25r03, c26r02, c26r03
+     - PASS, 36,145 stock markers
+   * -
+     - seed 4
+     - c23r01, c25r00, c25r02
+     - PASS
+   * -
+     - seed 6
+     - c24r01, c25r02, c25r03
+     - PASS
+   * - ``frame_error``
+     - eco7's own
+     - c13r09, c14r08, c14r10, c14r13, c19r07
+     - PASS, 36,157 stock markers
+   * -
+     - seed 2
+     - c13r10, c13r11, c14r12, c15r06, c15r07, c15r11, c15r13, c19r07
+     - PASS
+   * -
+     - seed 229
+     - c13r11, c14r09, c14r11, c14r13, c15r09 to c15r12
+     - PASS
+   * -
+     - seed 218
+     - c13r11, c14r09, c14r10, c15r05, c15r10, c18r07, c19r07
+     - PASS
+   * -
+     - seed 5
+     - c13r09, c13r11, c14r09, c14r12, c15r06, c15r08, c15r10, c15r11, c19r07
+     - PASS
+   * -
+     - seed 17
+     - c17r07
+     - PASS
+   * -
+     - seed 307
+     - c16r07
+     - PASS
+
+The draws reached all 8 windows of ``sof_rowerr`` and all 22 of the 22 of ``frame_error``, and every draw
+passed with no judged marker.
