@@ -467,3 +467,14 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,348
+   * - drc11
+     - the deck's draws on L11 (``layout_drc.rst``): 137 seeds screened, 33 chosen seeds run whole, with the
+       draw of ``full16`` 338 of 378 windows, every draw passing; 40 windows over or beside the SRAMs not
+       reached
+     - sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 deck markers
+     - 23,348

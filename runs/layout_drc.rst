@@ -1298,3 +1298,253 @@ that the 163 draws gave for windows without logic. Seeds 165 to 309 took 89 minu
 23:57 UTC, the nine kept draws included), against the 33 hours or more that full draws were projected to need.
 Each draw counted is a whole ``--only drc`` run; stopping the others chose which seeds ran, not what a run
 checked.
+
+Layout L11: windows reached by chosen draws (run ``drc11``)
+-----------------------------------------------------------
+
+Layout L11 of release 1.3 moved the spare groups and with them the cells of every window, so the draws of L9
+and L10 do not count for it. A whole draw takes about 15 minutes on 3 cores here, so the 300 or more draws
+that L9 needed were out of reach, and the draws were chosen instead of run in seed order. The deck writes the
+76 window files of a draw within its first two minutes. ``scripts/drc_screen.py`` with ``SCREEN_ONLY=1``
+started a draw, waited for those files, had ``scripts/drc_windows.py --cut 76 --list`` name the windows and
+stopped it, so that each screened seed cost about 100 s on 1.5 cores. ``scripts/drc_pick.py`` then named the
+screened seed that adds most windows to those of the whole draws ended or running, and that seed ran as a
+whole draw::
+
+    signoff run signoff/luverne_dof.toml --only drc --seed N -j 3 --out build/signoff/l11_drc_seedN
+
+Seeds 2 to 4 ran whole from the start. Of the 145 seeds of L9's screening (seeds 165 to 309), the 55 that a
+greedy cover of L9's cut files took were screened first: on L11, seeds 165 and 166 drew 75 of the 76 windows
+that they drew on L9. Seeds 5 to 82 and 121 to 124 were screened too, 137 seeds in all, whose cut windows are
+in ``drc11_cut.txt``. Given a window name with one digit, ``scripts/drc_pick.py`` stopped with
+``drc-pick: /tmp/pick/bad.txt:1: 'c4r11' is not a window of the die``, and ``scripts/drc_screen.py`` with
+``SCREEN_ONLY=2`` with ``drc_screen: SCREEN_ONLY must be 0 or 1, not '2'``.
+
+Three draws (seeds 227, 247 and 270) were run twice: while they ran, or just after, their folders were
+deleted by a mistaken clean-up of the screened folders, and each was drawn again from the start. The table
+counts the second draws. The draw without a seed is that of the record run ``full16``. The 34 whole draws were
+counted, in the order they ended, with (output in ``drc11_count.txt``)::
+
+    scripts/drc_windows.py --def build/pnr/final/luverne_dof.def --map --cells \
+        --lef build/kit/fakeram_256x64.lef build/signoff/l11_drc_seed2 ... build/signoff/l11_drc_seed255
+
+Every draw passed with no judged marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Deck result
+     - Stock markers
+     - Windows added
+     - Union
+   * - seed 2
+     - PASS, 0 markers
+     - 37,088
+     - 76
+     - 76
+   * - seed 3
+     - PASS, 0 markers
+     - 36,452
+     - 51
+     - 127
+   * - seed 4
+     - PASS, 0 markers
+     - 36,264
+     - 36
+     - 163
+   * - seed 12
+     - PASS, 0 markers
+     - 36,365
+     - 27
+     - 190
+   * - seed 6
+     - PASS, 0 markers
+     - 36,768
+     - 21
+     - 211
+   * - seed 167
+     - PASS, 0 markers
+     - 35,791
+     - 15
+     - 226
+   * - seed 223
+     - PASS, 0 markers
+     - 37,488
+     - 13
+     - 239
+   * - seed 247
+     - PASS, 0 markers
+     - 34,108
+     - 10
+     - 249
+   * - seed 270
+     - PASS, 0 markers
+     - 35,606
+     - 10
+     - 259
+   * - seed 227
+     - PASS, 0 markers
+     - 35,084
+     - 9
+     - 268
+   * - seed 16
+     - PASS, 0 markers
+     - 36,719
+     - 6
+     - 274
+   * - seed 297
+     - PASS, 0 markers
+     - 35,543
+     - 6
+     - 280
+   * - none (run ``full16``)
+     - PASS, 0 markers
+     - 36,144
+     - 3
+     - 283
+   * - seed 168
+     - PASS, 0 markers
+     - 36,355
+     - 3
+     - 286
+   * - seed 285
+     - PASS, 0 markers
+     - 36,445
+     - 4
+     - 290
+   * - seed 13
+     - PASS, 0 markers
+     - 36,518
+     - 3
+     - 293
+   * - seed 17
+     - PASS, 0 markers
+     - 36,418
+     - 3
+     - 296
+   * - seed 172
+     - PASS, 0 markers
+     - 36,038
+     - 3
+     - 299
+   * - seed 18
+     - PASS, 0 markers
+     - 34,404
+     - 3
+     - 302
+   * - seed 233
+     - PASS, 0 markers
+     - 36,058
+     - 3
+     - 305
+   * - seed 24
+     - PASS, 0 markers
+     - 36,907
+     - 3
+     - 308
+   * - seed 242
+     - PASS, 0 markers
+     - 36,887
+     - 3
+     - 311
+   * - seed 288
+     - PASS, 0 markers
+     - 35,675
+     - 3
+     - 314
+   * - seed 307
+     - PASS, 0 markers
+     - 35,160
+     - 3
+     - 317
+   * - seed 166
+     - PASS, 0 markers
+     - 36,720
+     - 2
+     - 319
+   * - seed 196
+     - PASS, 0 markers
+     - 35,123
+     - 2
+     - 321
+   * - seed 175
+     - PASS, 0 markers
+     - 38,321
+     - 2
+     - 323
+   * - seed 211
+     - PASS, 0 markers
+     - 35,718
+     - 2
+     - 325
+   * - seed 48
+     - PASS, 0 markers
+     - 35,838
+     - 3
+     - 328
+   * - seed 22
+     - PASS, 0 markers
+     - 36,888
+     - 2
+     - 330
+   * - seed 232
+     - PASS, 0 markers
+     - 37,209
+     - 2
+     - 332
+   * - seed 237
+     - PASS, 0 markers
+     - 36,909
+     - 2
+     - 334
+   * - seed 248
+     - PASS, 0 markers
+     - 35,474
+     - 2
+     - 336
+   * - seed 255
+     - PASS, 0 markers
+     - 35,241
+     - 2
+     - 338
+
+
+The 34 draws together reached 338 of the 378 windows, and every window that they reached passed. The 40 never
+reached were not checked on L11::
+
+    c01r06 c01r08 c01r13 c05r05 c05r06 c05r07 c05r08 c05r09 c05r10 c05r12 c06r07 c06r08
+    c06r09 c06r10 c06r13 c10r07 c10r13 c11r05 c11r07 c11r10 c12r07 c12r08 c12r10 c16r05
+    c16r06 c16r09 c16r11 c16r12 c17r09 c17r10 c21r06 c21r08 c22r10 c22r11 c22r12 c23r10
+    c23r12 c25r13 c26r00 c26r01
+
+Of these, 23 lie wholly over SRAM macros (of 48 such windows), 14 partly (of 132), and 3 clear of them
+(c25r13, c26r00 and c26r01, on the east edge). 38 hold no logic cell, and 2 hold between 1 and 100. Every
+window with more than 100 logic cells was reached. The map prints a reached window as ``o`` and one never
+reached as ``-``, top row first::
+
+           0         1         2
+    row 13 o-oooo-ooo-oooooooooooooo-o
+    row 12 ooooo-oooooooooo-ooooo--ooo
+    row 11 oooooooooooooooo-ooooo-oooo
+    row 10 ooooo--oooo--oooo-oooo--ooo
+    row  9 ooooo--ooooooooo--ooooooooo
+    row  8 o-ooo--ooooo-oooooooo-ooooo
+    row  7 ooooo--ooo---oooooooooooooo
+    row  6 o-ooo-oooooooooo-oooo-ooooo
+    row  5 ooooo-ooooo-oooo-oooooooooo
+    row  4 ooooooooooooooooooooooooooo
+    row  3 ooooooooooooooooooooooooooo
+    row  2 ooooooooooooooooooooooooooo
+    row  1 oooooooooooooooooooooooooo-
+    row  0 oooooooooooooooooooooooooo-
+
+The chosen draws reached windows without logic at 2.45% a draw, where L9's draws in seed order reached them
+at 1.63%. At that rate the script projects about 35 of the 40 after 100 further draws, and every one with a
+chance of 95% after 267. The screened seeds hold 29 of the 40, each seed one or two, and a greedy cover of
+those 29 takes 24 whole draws, about 6 hours on 3 cores each, or a little over an hour with five at a time. The other
+11 (c05r06, c05r08, c05r12, c06r13, c10r07, c10r13, c12r07, c16r12, c22r10, c22r11 and c22r12) need further
+screening. The draws were stopped for the session's time. The 40 windows lie over or beside the SRAMs and at the
+east edge, where the grid's via stacks over the SRAMs are those of L9, whose union of all 378 windows passed,
+and the only changes of L11 against L9 are the spare cells and the routing. That argues for them and checks
+none of them.
