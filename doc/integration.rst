@@ -92,8 +92,8 @@ the first beat of each stripe, and ``m_axis_tuser[1]`` marks the last beat of a 
 repair because its input row was short or long. Each output beat also carries the pixel's own CoC for the
 blend.
 
-The sink should hold ``m_axis_tready`` high. Backpressure stops the whole block, and after at most two beats
-also the input.
+The sink should hold ``m_axis_tready`` high. Backpressure stops the whole block once the output slice is full,
+and after at most two more beats also the input.
 
 Clocking
 --------

@@ -256,13 +256,18 @@ Flow control
 ------------
 
 ``s_axis_tready`` is a register, so the input slice has two entries. When the block stops taking input, for a
-fill, a drain, a start of frame that waits for a drain, or backpressure at the output, the slice may still take
-up to two beats, which wait in it, and ``s_axis_tready`` then stays low until the block takes input again. The
-block does not rely on the source holding a beat that has not transferred.
+fill, a drain, a start of frame that waits for a drain, or backpressure at the output, the slice may still
+take up to two beats, which wait in it, and ``s_axis_tready`` then stays low until the block takes input
+again. A start-of-frame beat that waits for a drain stays in the slice and is one of them. The decoder takes
+input again in the advancing cycle after the last fill or drain beat. The block does not rely on the source
+holding a beat that has not transferred.
 
-Backpressure at the output stops the whole pipeline at once, the decoder and its fill and drain included, and
-the block runs at one beat per cycle while ``m_axis_tready`` stays high. Gaps at the input are allowed anywhere.
-They delay the pixels behind them and change no output value.
+Backpressure at the output stops the whole pipeline, the decoder and its fill and drain included, in the cycle
+after a second beat reaches the output slice while its head waits, and the pipeline runs again in the cycle
+after the head transfers. With output beats back to back, a stall in which ``m_axis_tready`` is low at S edges
+therefore stops the pipeline for S cycles. While bubbles follow the waiting beat, the pipeline and the input
+run on. The block runs at one beat per cycle while ``m_axis_tready`` stays high. Gaps at the input are allowed
+anywhere. They delay the pixels behind them and change no output value.
 
 Frame end and drain
 -------------------
@@ -367,7 +372,7 @@ Conflicts and unusual sequences
        counts advancing cycles only. The input slice may take up to two beats, which wait until the drain
        or fill ends.
    * - backpressure while the input streams
-     - The pipeline stops, the input slice takes at most two more beats, and ``s_axis_tready`` falls.
+     - Once the pipeline stops, the input slice takes at most two more beats, and ``s_axis_tready`` falls.
    * - the write and the sixteen reads at one column
      - No conflict. The slot being written is not read in that cycle, because its tap is the current row from
        the bypass. The other slots return their stored rows, and the new word is read for later rows. The

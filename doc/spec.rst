@@ -308,9 +308,10 @@ Pipeline
 --------
 
 One registered signal, ``advance``, computed from the output slice's occupancy, enables all stage registers,
-the window shift and the decoder. When ``advance`` is low, all stages hold, so backpressure at the output
-stops the whole pipeline at once. Stage registers load on ``advance & valid_in``, and valid bits load on
-``advance``. Datapath registers have no reset. Valid bits, counters, state and the output slice's control
+the window shift and the decoder. When ``advance`` is low, all stages hold. Backpressure at the output lowers
+``advance`` in the cycle after a second beat reaches the output slice while its head waits (section Output
+slice). Stage registers load on ``advance & valid_in``, and valid bits load on ``advance``. Datapath registers
+have no reset. Valid bits, counters, state and the output slice's control
 registers have a synchronous reset from the reset tree.
 
 .. list-table::
