@@ -73,14 +73,15 @@ Reset
 ``core_rst_n`` is a synchronous reset, active low. The SoC must drive it from a register on ``core_clk``,
 because the block registers it at the port with no synchronizer, and it is timed like the stream inputs. The
 clock must run during reset, and one edge with the reset low is enough. With ``n`` the first edge at which the
-reset is low and ``m`` the first edge after it at which the reset is high, ``s_axis_tready`` and
-``m_axis_tvalid`` are low from edge ``n + 3`` to edge ``m + 3``, and the first input beat can transfer on edge
-``m + 4``. That beat is the first beat of a packet, and a pixel row without the start-of-frame bit is dropped
-because no frame is open. The Luverne-DOF interface, section Reset, gives the full sequence.
+reset is low and ``m`` the first edge after it at which the reset is high, ``s_axis_tready`` is low from edge
+``n + 2`` and ``m_axis_tvalid`` from edge ``n + 3``, both to edge ``m + 3``, and the first input beat can
+transfer on edge ``m + 4``. That beat is the first beat of a packet, and a pixel row without the
+start-of-frame bit is dropped because no frame is open. The Luverne-DOF interface, section Reset, gives the
+full sequence.
 
-Beats in flight are lost at a reset, and ``m_axis_tvalid`` may fall without a transfer, which the AXI4-Stream
-rules do not otherwise allow. The spine and the compositor should be reset with the block, or discard the
-stripe that the reset cut.
+Beats in flight are lost at a reset, input beats that transferred up to edge ``n + 2`` among them, and
+``m_axis_tvalid`` may fall without a transfer, which the AXI4-Stream rules do not otherwise allow. The spine
+and the compositor should be reset with the block, or discard the stripe that the reset cut.
 
 Output to the compositor
 ------------------------

@@ -298,10 +298,11 @@ Reset
 each edge after it while the reset lasts. Let edge ``m`` be the first edge after ``n`` at which ``core_rst_n``
 is high. The last edge that resets the control logic is ``m + 2``. One edge with ``core_rst_n`` low is enough.
 
-* ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge ``n + 3`` until edge ``m + 3``. The first input
+* ``s_axis_tready`` is low from edge ``n + 2`` until edge ``m + 3``, so no input beat transfers on an edge that
+  resets the control logic. ``m_axis_tvalid`` is low from edge ``n + 3`` until edge ``m + 3``. The first input
   beat can transfer on edge ``m + 4``.
 * ``m_axis_tuser`` and ``m_axis_tlast`` are 0 from edge ``n + 3``, so no control output is unknown after reset.
-* Beats that transferred at the input up to edge ``n + 3`` and have not yet left are lost. A beat offered at
+* Beats that transferred at the input up to edge ``n + 2`` and have not yet left are lost. A beat offered at
   the output and not taken by edge ``n + 3`` is withdrawn.
 * The shadow set, the active set and the copies of the CoC unit and the horizontal pass return to their reset
   values, no frame is open, and the next input beat is the first beat of a packet. The line buffer then holds

@@ -483,10 +483,12 @@ while it runs and sets it again after: with it held, the flow read 112 ps at an 
 
 ``core_rst_n`` is registered at the port and passes through two more register levels of ``dof_reset``, whose
 leaves drive the synchronous reset of the control registers only. All leaves are at the same depth, so all
-control registers are reset on the same edges. The datapath registers have no reset, and valid bits mask them.
-The output slice's valid, ``tlast`` and ``tuser`` registers are reset, so no control output is unknown after
-reset in four-state simulation. ``s_axis_tready`` and ``m_axis_tvalid`` stay low until the last reset stage
-releases. The timing of the reset at the ports is given in the Luverne-DOF interface.
+control registers are reset on the same edges. The input slice's ready register also clears while the branch
+above its leaf is low, so ``s_axis_tready`` falls one edge before the slice is reset and no beat transfers on
+an edge that resets it. The datapath registers have no reset, and valid bits mask them. The output slice's
+valid, ``tlast`` and ``tuser`` registers are reset, so no control output is unknown after reset in four-state
+simulation. ``s_axis_tready`` and ``m_axis_tvalid`` stay low until the last reset stage releases. The timing
+of the reset at the ports is given in the Luverne-DOF interface.
 
 Physical plan
 -------------

@@ -1,6 +1,7 @@
 module dof_input_slice (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ready_rst_n,
   input  logic        scan_en,
 
   input  logic        s_tvalid,
@@ -36,18 +37,26 @@ module dof_input_slice (
     if (!rst_n) begin
       m_tvalid   <= 1'b0;
       skid_valid <= 1'b0;
-      s_tready   <= 1'b0;
     end else begin
       if (main_free) begin
         m_tvalid <= skid_valid | accept;
       end
       if (main_free) begin
         skid_valid <= 1'b0;
-        s_tready   <= 1'b1;
       end else if (accept) begin
         skid_valid <= 1'b1;
-        s_tready   <= 1'b0;
       end
+    end
+  end
+
+  // ready falls one edge ahead of the slice's reset
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ready_rst_n) begin
+      s_tready <= 1'b0;
+    end else if (main_free) begin
+      s_tready <= 1'b1;
+    end else if (accept) begin
+      s_tready <= 1'b0;
     end
   end
 

@@ -42,13 +42,15 @@ module luverne_dof #(
 
   // reset tree, one leaf per section
   logic [7:0] rst_n;
+  logic       ready_rst_n;
 
   dof_reset #(
     .LEAVES (8)
   ) u_reset (
-    .clk        (core_clk),
-    .core_rst_n (core_rst_n),
-    .rst_n      (rst_n)
+    .clk         (core_clk),
+    .core_rst_n  (core_rst_n),
+    .rst_n       (rst_n),
+    .early_rst_n (ready_rst_n)
   );
 
   logic advance;
@@ -61,19 +63,20 @@ module luverne_dof #(
   logic        slice_last;
 
   dof_input_slice u_input_slice (
-    .clk      (core_clk),
-    .rst_n    (rst_n[0]),
-    .scan_en  (scan_en),
-    .s_tvalid (s_axis_tvalid),
-    .s_tready (s_axis_tready),
-    .s_tdata  (s_axis_tdata),
-    .s_tuser  (s_axis_tuser),
-    .s_tlast  (s_axis_tlast),
-    .m_tvalid (slice_valid),
-    .m_tready (slice_ready),
-    .m_tdata  (slice_data),
-    .m_tuser  (slice_user),
-    .m_tlast  (slice_last)
+    .clk         (core_clk),
+    .rst_n       (rst_n[0]),
+    .ready_rst_n (ready_rst_n),
+    .scan_en     (scan_en),
+    .s_tvalid    (s_axis_tvalid),
+    .s_tready    (s_axis_tready),
+    .s_tdata     (s_axis_tdata),
+    .s_tuser     (s_axis_tuser),
+    .s_tlast     (s_axis_tlast),
+    .m_tvalid    (slice_valid),
+    .m_tready    (slice_ready),
+    .m_tdata     (slice_data),
+    .m_tuser     (slice_user),
+    .m_tlast     (slice_last)
   );
 
   // packets, rows and frames

@@ -102,6 +102,10 @@ module dof_input_slice_checks (
   logic last_skid_enable;
 
   always @(posedge clk) begin
+    if (armed && !rst_n) begin
+      input_ready_in_reset: assert (!s_tready)
+        else $error("s_tready high on an edge that resets the input slice");
+    end
     if (armed && !last_rst_n) begin
       input_slice_reset: assert (!s_tready && !m_tvalid && !skid_valid)
         else $error("input slice not empty after reset");
