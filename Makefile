@@ -132,7 +132,7 @@ layout-gate: $(PNR_DIR)/final.odb
 equivalence-final: $(PNR_DIR)/final.odb
 	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_DIR)/final/$(PNR_TOP).v
 
-ci: check-model check-vectors check-bound bench-signoff final early check-floorplan layout-gate equivalence-final
+ci: check-model check-vectors check-bound check-bound-scan bench-signoff final early check-floorplan layout-gate equivalence-final
 
 # whole sign-off from the built layout and hand-off views, then the project's own checks
 signoff-run: layout handoff

@@ -291,6 +291,7 @@ module dof_hwindow_checks #(
 ) (
   input logic                          clk,
   input logic                          rst_n,
+  input logic                          scan_en,
   input logic                          advance,
   input logic                          in_valid,
   input logic                          in_sof,
@@ -324,6 +325,10 @@ module dof_hwindow_checks #(
   logic [29:0]            rgb [TAPS];
   int                     flush_left;
   logic                   center_due;
+
+  // A shift loads every entry, its row end and tag and the live bits, so the copies of those hold again only
+  // from the next reset. The valid bits and the flush count are not gated.
+  bit                     known = 1'b0;
 
   // shifts and the entries that take a word
   logic                   beat_in;
@@ -363,15 +368,20 @@ module dof_hwindow_checks #(
     if (armed) begin
       window_shift_rule: assert (shift == window_shift)
         else $error("window shift %b, expected %b", shift, window_shift);
-      window_valid_bits: assert (entry_valid == beat[TAPS-2:0] && entry_live == live && pass_valid == center_due)
+      window_valid_bits: assert (entry_valid == beat[TAPS-2:0] && (!known || entry_live == live)
+                                 && pass_valid == center_due)
         else $error("window valid %b live %b pass %b", entry_valid, entry_live, pass_valid);
-      window_entry_gates: assert (entry_enable == takes)
-        else $error("window entry gates %b, expected %b", entry_enable, takes);
+      if (known) begin
+        window_entry_gates: assert (entry_enable == takes)
+          else $error("window entry gates %b, expected %b", entry_enable, takes);
+      end
       window_older_gate: assert (older_enable == (!rst_n || window_shift))
         else $error("older entries' gate %b, shift %b", older_enable, window_shift);
-      window_ramp_gate: assert (ramp_enable == (!rst_n || (window_shift && beat[RADIUS-1] && frame_start[RADIUS-1])))
-        else $error("ramp copy gate %b", ramp_enable);
-      if (pass_valid) begin
+      if (known) begin
+        window_ramp_gate: assert (ramp_enable == (!rst_n || (window_shift && beat[RADIUS-1] && frame_start[RADIUS-1])))
+          else $error("ramp copy gate %b", ramp_enable);
+      end
+      if (known && pass_valid) begin
         window_tap_off: assert (tap_off == off)
           else $error("tap_off %b, expected %b", tap_off, off);
         for (int i = 0; i < TAPS; i++) begin
@@ -384,6 +394,10 @@ module dof_hwindow_checks #(
       end
     end
 
+    if (scan_en)
+      known <= 1'b0;
+    else if (!rst_n)
+      known <= 1'b1;
     if (!rst_n) begin
       armed <= 1'b1;
       beat <= '0;
@@ -418,6 +432,8 @@ endmodule
 // tap weights of a pass
 module dof_tap_weight_checks (
   input logic       clk,
+  input logic       rst_n,
+  input logic       scan_en,
   input logic       first_load,
   input logic       second_load,
   input logic       center,
@@ -440,17 +456,21 @@ module dof_tap_weight_checks (
   int staged = -1;
   int held = -1;
 
+  // A shift loads every register of the tap and of the units before it, so the tap's inputs and copies mean
+  // nothing until the pass is reset. The tap has no reset of its own.
+  bit known = 1'b1;
+
   assign weight_now  = tap_weight(center, tap_off, int'(distance), coc, center_coc, ramp);
   assign covered_now = center ? 16 : (tap_off ? 0 : coverage(coc, int'(distance)));
 
   always @(posedge clk) begin
-    if (first_load) begin
+    if (known && first_load) begin
       tap_subtractor_isolation: assert (covered_now != 0 ? tap_operand == coc && center_operand == center_coc
                                                        : tap_operand == '0 && center_operand == '0)
         else $error("occlusion subtractor takes %h and %h for coverage %0d", tap_operand, center_operand, covered_now);
     end
     // the stage load is unknown before the first reset in a four-state run
-    if (!$isunknown(first_load)) begin
+    if (known && !$isunknown(first_load)) begin
       tap_rgb_gate: assert ((!rgb_enable || (first_load && covered_now != 0)) && (!(first_load && weight_now != 0) || rgb_enable))
         else $error("RGB gate %b for coverage %0d weight %0d", rgb_enable, covered_now, weight_now);
     end
@@ -463,10 +483,18 @@ module dof_tap_weight_checks (
       end
     end
 
-    if (first_load)
-      staged <= weight_now;
-    if (weight_enable && staged >= 0)
-      held <= staged;
+    if (scan_en) begin
+      known <= 1'b0;
+      staged <= -1;
+      held <= -1;
+    end else begin
+      if (!rst_n)
+        known <= 1'b1;
+      if (known && first_load)
+        staged <= weight_now;
+      if (weight_enable && staged >= 0)
+        held <= staged;
+    end
   end
 
 endmodule
@@ -479,6 +507,7 @@ module dof_pass_checks #(
 ) (
   input logic              clk,
   input logic              rst_n,
+  input logic              scan_en,
   input logic              advance,
   input logic              in_valid,
   input logic [TAPS-1:0]   tap_off,
@@ -536,6 +565,10 @@ module dof_pass_checks #(
   int                field_offset = -1;
   int                sum_offset = -1;
 
+  // A shift loads the stage registers and turns the rings, so the copies above hold again only from the next
+  // reset.
+  bit                known = 1'b0;
+
   // centre-only and far-group decisions from the arithmetic's weights
   logic [7:0]  center_coc;
   logic        side_weight;
@@ -584,63 +617,80 @@ module dof_pass_checks #(
     if (armed) begin
       pass_valid_bits: assert (valid == pixel)
         else $error("valid bits %b, expected %b", valid, pixel);
-      pass_ring_positions: assert (field_position == 11'(ring_bit(FIELD_ENTRIES, field_count))
-                                   && sum_position == 7'(ring_bit(SUM_ENTRIES, sum_count)))
-        else $error("ring positions %b %b, expected entries %0d %0d", field_position, sum_position, field_count,
-                    sum_count);
+      if (known) begin
+        pass_ring_positions: assert (field_position == 11'(ring_bit(FIELD_ENTRIES, field_count))
+                                     && sum_position == 7'(ring_bit(SUM_ENTRIES, sum_count)))
+          else $error("ring positions %b %b, expected entries %0d %0d", field_position, sum_position, field_count,
+                      sum_count);
+      end
       pass_unit_gate: assert (unit_enable == (!rst_n || in_valid || pixel != '0))
         else $error("unit gate %b, input valid %b, valid bits %b", unit_enable, in_valid, pixel);
       pass_stage_gates: assert (first_enable == (advance && in_valid) && second_enable == (advance && pixel[1])
                                 && third_enable == (advance && pixel[2]) && last_enable == (advance && pixel[LATENCY-1]))
         else $error("stage gates 1 %b 2 %b 3 %b 14 %b", first_enable, second_enable, third_enable, last_enable);
-      pass_wide_gates: assert (wide_enable == wide_expected)
-        else $error("wide gates %b, expected %b (valid %b, bypass %b)", wide_enable, wide_expected, pixel, bypass);
-      pass_far_gate: assert (far_enable == (advance && pixel[2] && !bypass[2] && !skip[2]))
-        else $error("far gate %b, bypass %b skip %b", far_enable, bypass[2], skip[2]);
+      if (known) begin
+        pass_wide_gates: assert (wide_enable == wide_expected)
+          else $error("wide gates %b, expected %b (valid %b, bypass %b)", wide_enable, wide_expected, pixel, bypass);
+        pass_far_gate: assert (far_enable == (advance && pixel[2] && !bypass[2] && !skip[2]))
+          else $error("far gate %b, bypass %b skip %b", far_enable, bypass[2], skip[2]);
+      end
 
       pass_field_write: assert (field_due ? $onehot(field_enable)
-                                          && (field_offset < 0 || field_enable == 11'(ring_bit(FIELD_ENTRIES, field_count + field_offset)))
+                                          && (!known || field_offset < 0
+                                              || field_enable == 11'(ring_bit(FIELD_ENTRIES, field_count + field_offset)))
                                           : field_enable == '0)
         else $error("field ring gates %b at position %0d", field_enable, field_count);
-      pass_narrow_write: assert (narrow_enable == (field_due && bypass[2] ? field_enable : '0))
-        else $error("centre RGB gates %b, bypass %b", narrow_enable, bypass[2]);
-      pass_sum_write: assert (sum_due ? $onehot(sum_enable)
-                                      && (sum_offset < 0 || sum_enable == 7'(ring_bit(SUM_ENTRIES, sum_count + sum_offset)))
-                                      : sum_enable == '0)
-        else $error("sum ring gates %b at position %0d, bypass %b", sum_enable, sum_count, bypass[RECIP_FIRST-1]);
+      if (known) begin
+        pass_narrow_write: assert (narrow_enable == (field_due && bypass[2] ? field_enable : '0))
+          else $error("centre RGB gates %b, bypass %b", narrow_enable, bypass[2]);
+        pass_sum_write: assert (sum_due ? $onehot(sum_enable)
+                                        && (sum_offset < 0 || sum_enable == 7'(ring_bit(SUM_ENTRIES, sum_count + sum_offset)))
+                                        : sum_enable == '0)
+          else $error("sum ring gates %b at position %0d, bypass %b", sum_enable, sum_count, bypass[RECIP_FIRST-1]);
 
-      pass_divisor_write: assert (divisor_enable == (divisor_due ? sum_enable : '0))
-        else $error("divisor gates %b, sum ring gates %b, short %b", divisor_enable, sum_enable, short[RECIP_FIRST-1]);
-      pass_divisor_select: assert (divisor_select == (pixel[OPERAND_STAGE-1] && short[OPERAND_STAGE-1]
-                                                      ? 7'(ring_bit(SUM_ENTRIES, sum_entry[OPERAND_STAGE-1])) : '0))
-        else $error("divisor select %b", divisor_select);
-      if (pixel[OPERAND_STAGE-1] && !bypass[OPERAND_STAGE-1]) begin
-        pass_table_source: assert (use_table == short[OPERAND_STAGE-1])
-          else $error("reciprocal from the table %b, short %b", use_table, short[OPERAND_STAGE-1]);
-      end
-      if (pixel[RECIP_FIRST-1] && short[RECIP_FIRST-1]) begin
-        pass_table_range: assert (int'(weight_sum) <= TABLE_LARGEST)
-          else $error("short pixel with Wsum / 4 of %0d", weight_sum);
-      end
+        pass_divisor_write: assert (divisor_enable == (divisor_due ? sum_enable : '0))
+          else $error("divisor gates %b, sum ring gates %b, short %b", divisor_enable, sum_enable, short[RECIP_FIRST-1]);
+        pass_divisor_select: assert (divisor_select == (pixel[OPERAND_STAGE-1] && short[OPERAND_STAGE-1]
+                                                        ? 7'(ring_bit(SUM_ENTRIES, sum_entry[OPERAND_STAGE-1])) : '0))
+          else $error("divisor select %b", divisor_select);
+        if (pixel[OPERAND_STAGE-1] && !bypass[OPERAND_STAGE-1]) begin
+          pass_table_source: assert (use_table == short[OPERAND_STAGE-1])
+            else $error("reciprocal from the table %b, short %b", use_table, short[OPERAND_STAGE-1]);
+        end
+        if (pixel[RECIP_FIRST-1] && short[RECIP_FIRST-1]) begin
+          pass_table_range: assert (int'(weight_sum) <= TABLE_LARGEST)
+            else $error("short pixel with Wsum / 4 of %0d", weight_sum);
+        end
 
-      pass_narrow_select: assert (narrow_select == (pixel[LATENCY-1] && bypass[LATENCY-1]
-                                                    ? 11'(ring_bit(FIELD_ENTRIES, field_entry[LATENCY-1])) : '0))
-        else $error("centre RGB select %b", narrow_select);
-      pass_sum_select: assert (sum_select == (pixel[OPERAND_STAGE-1] && !bypass[OPERAND_STAGE-1]
-                                              ? 7'(ring_bit(SUM_ENTRIES, sum_entry[OPERAND_STAGE-1])) : '0))
-        else $error("sum ring select %b", sum_select);
-      if (pixel[LATENCY]) begin
-        pass_ring_fields: assert (out_coc == coc[LATENCY] && out_tag == tag[LATENCY])
-          else $error("pass output coc %0d tag %h, expected coc %0d tag %h", $signed(out_coc), out_tag,
-                      $signed(coc[LATENCY]), tag[LATENCY]);
+        pass_narrow_select: assert (narrow_select == (pixel[LATENCY-1] && bypass[LATENCY-1]
+                                                      ? 11'(ring_bit(FIELD_ENTRIES, field_entry[LATENCY-1])) : '0))
+          else $error("centre RGB select %b", narrow_select);
+        pass_sum_select: assert (sum_select == (pixel[OPERAND_STAGE-1] && !bypass[OPERAND_STAGE-1]
+                                                ? 7'(ring_bit(SUM_ENTRIES, sum_entry[OPERAND_STAGE-1])) : '0))
+          else $error("sum ring select %b", sum_select);
+        if (pixel[LATENCY]) begin
+          pass_ring_fields: assert (out_coc == coc[LATENCY] && out_tag == tag[LATENCY])
+            else $error("pass output coc %0d tag %h, expected coc %0d tag %h", $signed(out_coc), out_tag,
+                        $signed(coc[LATENCY]), tag[LATENCY]);
+        end
       end
     end
 
-    if (armed && field_due && field_offset < 0 && $onehot(field_enable))
-      field_offset <= (ring_index(32'(field_enable)) - field_count + FIELD_ENTRIES) % FIELD_ENTRIES;
-    if (armed && sum_due && sum_offset < 0 && $onehot(sum_enable))
-      sum_offset <= (ring_index(32'(sum_enable)) - sum_count + SUM_ENTRIES) % SUM_ENTRIES;
+    // the ring offsets are learned again after a shift, once the pass has been reset
+    if (scan_en) begin
+      field_offset <= -1;
+      sum_offset <= -1;
+    end else begin
+      if (known && field_due && field_offset < 0 && $onehot(field_enable))
+        field_offset <= (ring_index(32'(field_enable)) - field_count + FIELD_ENTRIES) % FIELD_ENTRIES;
+      if (known && sum_due && sum_offset < 0 && $onehot(sum_enable))
+        sum_offset <= (ring_index(32'(sum_enable)) - sum_count + SUM_ENTRIES) % SUM_ENTRIES;
+    end
 
+    if (scan_en)
+      known <= 1'b0;
+    else if (!rst_n)
+      known <= 1'b1;
     if (!rst_n) begin
       armed <= 1'b1;
       pixel <= '0;
@@ -676,6 +726,7 @@ module dof_linebuf_checks #(
 ) (
   input logic            clk,
   input logic            rst_n,
+  input logic            scan_en,
   input logic            advance,
   input logic            in_valid,
   input logic            in_sof,
@@ -732,6 +783,10 @@ module dof_linebuf_checks #(
   logic [TAPS-1:0] held_ce;
   bit              held_known = 1'b0;
 
+  // A shift loads every stage and slot register, so the copies above hold again only from the next reset. The
+  // valid bit of l0 and the write slot are not gated.
+  bit              known = 1'b0;
+
   int              slot;
   logic            real0;
   logic [TAPS-1:0] reads;
@@ -756,29 +811,34 @@ module dof_linebuf_checks #(
     end
     if (armed && last_rst_n) begin
       linebuf_write_slot: assert ($onehot(write_slot)
-                                  && write_slot == (last_write ? {last_write_slot[TAPS-2:0], last_write_slot[TAPS-1]}
-                                                               : last_write_slot))
+                                  && (!known
+                                      || write_slot == (last_write ? {last_write_slot[TAPS-2:0], last_write_slot[TAPS-1]}
+                                                                   : last_write_slot)))
         else $error("write slot %b after %b", write_slot, last_write_slot);
     end
     if (armed) begin
-      linebuf_valid_bits: assert (valid0 == beat0 && valid1 == beat1 && out_valid == beat2 && slot_valid == filled)
+      linebuf_valid_bits: assert (valid0 == beat0
+                                  && (!known || (valid1 == beat1 && out_valid == beat2 && slot_valid == filled)))
         else $error("line buffer valid %b %b %b slots %b, expected %b %b %b %b", valid0, valid1, out_valid,
                     slot_valid, beat0, beat1, beat2, filled);
-      linebuf_stage_gates: assert (first_enable == (advance && in_valid) && second_enable == (advance && real0)
-                                   && third_enable == (advance && beat1) && access_enable == advance)
+      linebuf_stage_gates: assert (first_enable == (advance && in_valid) && access_enable == advance
+                                   && (!known || (second_enable == (advance && real0)
+                                                  && third_enable == (advance && beat1))))
         else $error("line buffer gates %b %b %b access %b", first_enable, second_enable, third_enable, access_enable);
       linebuf_slot_gates: assert (slot_enable == (advance && beat0 ? write_slot : '0))
         else $error("slot table gates %b, write slot %b", slot_enable, write_slot);
-      linebuf_read_gates: assert (read_enable == (advance && beat1 ? read1 : '0))
-        else $error("read register gates %b, expected %b", read_enable, read1);
+      if (known) begin
+        linebuf_read_gates: assert (read_enable == (advance && beat1 ? read1 : '0))
+          else $error("read register gates %b, expected %b", read_enable, read1);
+      end
       if (advance) begin
-        linebuf_macro_access: assert (sram_ce == ce_expected && sram_we == (beat0 ? write_slot : '0))
+        linebuf_macro_access: assert ((!known || sram_ce == ce_expected) && sram_we == (beat0 ? write_slot : '0))
           else $error("macro ce %b we %b, expected ce %b", sram_ce, sram_we, ce_expected);
       end else if (held_known) begin
         linebuf_macro_stall: assert (sram_ce == held_ce && sram_we == '0)
           else $error("macro ce %b we %b in a stall, expected ce %b held", sram_ce, sram_we, held_ce);
       end
-      if (beat2) begin
+      if (known && beat2) begin
         linebuf_skip_bits: assert (tap_off == ~read2)
           else $error("vertical tap_off %b, expected %b", tap_off, ~read2);
         linebuf_frame_ramp: assert (ramp == ramp2)
@@ -786,6 +846,10 @@ module dof_linebuf_checks #(
       end
     end
 
+    if (scan_en)
+      known <= 1'b0;
+    else if (!rst_n)
+      known <= 1'b1;
     if (!rst_n) begin
       armed <= 1'b1;
       beat0 <= 1'b0;
@@ -818,10 +882,12 @@ module dof_linebuf_checks #(
         ramp2 <= ramp1;
       end
     end
-    if (advance) begin
+    if (advance)
       held_ce <= ce_expected;
-      held_known <= armed;
-    end
+    if (scan_en)
+      held_known <= 1'b0;
+    else if (advance)
+      held_known <= known;
     last_rst_n <= rst_n;
     last_write <= advance && beat0 && eol0;
     last_write_slot <= write_slot;
@@ -940,6 +1006,7 @@ bind dof_coc dof_coc_checks #(.TAPS(TAPS)) u_checks (
 bind dof_hwindow dof_hwindow_checks #(.TAPS(TAPS)) u_checks (
   .clk          (clk),
   .rst_n        (rst_n),
+  .scan_en      (scan_en),
   .advance      (advance),
   .in_valid     (in_valid),
   .in_sof       (in_sof),
@@ -964,8 +1031,11 @@ bind dof_hwindow dof_hwindow_checks #(.TAPS(TAPS)) u_checks (
   .ramp_enable  (u_ramp_gate.enable)
 );
 
+// the tap's checker takes the reset of the pass around it
 bind dof_tap_weight dof_tap_weight_checks u_checks (
   .clk            (clk),
+  .rst_n          (dof_pass.rst_n),
+  .scan_en        (scan_en),
   .first_load     (first_load),
   .second_load    (second_load),
   .center         (center),
@@ -984,6 +1054,7 @@ bind dof_tap_weight dof_tap_weight_checks u_checks (
 bind dof_pass dof_pass_checks #(.TAPS(TAPS), .GROUP_B(GROUP_B), .TAG_W(TAG_W)) u_checks (
   .clk            (clk),
   .rst_n          (rst_n),
+  .scan_en        (scan_en),
   .advance        (advance),
   .in_valid       (in_valid),
   .tap_off        (tap_off),
@@ -1033,6 +1104,7 @@ bind dof_pass dof_pass_checks #(.TAPS(TAPS), .GROUP_B(GROUP_B), .TAG_W(TAG_W)) u
 bind dof_linebuf dof_linebuf_checks #(.TAPS(TAPS)) u_checks (
   .clk           (clk),
   .rst_n         (rst_n),
+  .scan_en       (scan_en),
   .advance       (advance),
   .in_valid      (in_valid),
   .in_sof        (in_sof),
