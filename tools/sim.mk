@@ -2,10 +2,10 @@ CHECK_DIR := build/checks
 CHECK_THREADS := 4
 CHECK_TIMEOUT := 900
 CHECK_PERIOD_NS := 0.7407
-CHECK_TESTS := check-model check-vectors check-bound check-reset-x check-scan check-gated-flops check-slvt-cells check-power
+CHECK_TESTS := check-model check-vectors check-bound check-bound-scan check-reset-x check-scan check-gated-flops check-slvt-cells check-power
 CHECK_FAULTS := fault-model fault-vectors fault-reset-x fault-scan-open fault-scan-shift fault-gated-flops \
     fault-slvt-cells fault-bound-shadow-reset fault-bound-ramp-gate fault-bound-load \
-    fault-bound-sum-gate fault-bound-bypass fault-bound-short fault-bound-isolation fault-power fault-power-window fault-power-units fault-handoff-arrival fault-handoff-port
+    fault-bound-sum-gate fault-bound-bypass fault-bound-short fault-bound-isolation fault-bound-scan fault-power fault-power-window fault-power-units fault-handoff-arrival fault-handoff-port
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 export PYTHONDONTWRITEBYTECODE := 1
 
@@ -67,6 +67,19 @@ check-bound-run:
 	@test -n "$(BOUND_RUN)" || { echo "bound-checks: FAIL, no BOUND_RUN given"; exit 1; }
 	@rm -rf $(BOUND_DIR)_run
 	@$(call bound_check,$(BOUND_DIR)_run,--only "$(BOUND_RUN)")
+
+# scan shift, one capture edge and a reset of one edge, then traffic, with the checker bound
+BOUND_SCAN_DIR := $(CHECK_DIR)/bound_scan
+bound_scan = python3 tests/scan_reset/gen_scan_reset.py --output $(1) >$(1)/vectors.log 2>&1 \
+    || { echo "bound-scan: FAIL, no vectors, see $(1)/vectors.log"; exit 1; }; \
+    $(SIM) --top scan_reset_tb tests/scan_reset/scan_reset_tb.sv $(call sim_rtl,$(RTL_FILES)) $(2) \
+    +vectors=$(1)/scan_reset >$(1)/sim.log 2>&1; echo $$? >$(1)/sim.status; \
+    python3 checks/sim_result.py --check bound-scan --log $(1)/sim.log --status $(1)/sim.status --checker $(2)
+
+check-bound-scan:
+	@rm -rf $(BOUND_SCAN_DIR)
+	@mkdir -p $(BOUND_SCAN_DIR)
+	@$(call bound_scan,$(BOUND_SCAN_DIR),tb/luverne_dof_checks.sv)
 
 # four-state reset
 RESET_X_DIR := $(CHECK_DIR)/reset_x
@@ -238,6 +251,15 @@ $(addprefix fault-bound-,$(BOUND_FAULTS)): fault-bound-%:
 	@patch --batch --silent --fuzz=0 -p1 -d $(FAULT_DIR)/$@ -i $(CURDIR)/$(call bound_fault_patch,$*)
 	@$(call bound_check,$(FAULT_DIR)/$@/runs,--rtl $(FAULT_DIR)/$@/rtl) | tee $(FAULT_DIR)/$@.log
 	@$(call expect_failure,bound-checks,luverne_dof_checks.sv:)
+
+# the checker loses scan_en, so it trusts its copies through a shift
+fault-bound-scan:
+	@rm -rf $(FAULT_DIR)/$@
+	@mkdir -p $(FAULT_DIR)/$@
+	@perl -pe '$$n += s/^(\s*\.scan_en\s*)\(scan_en\)/$$1(1\x27b0)/; END { exit !$$n }' tb/luverne_dof_checks.sv \
+	    >$(FAULT_DIR)/$@/luverne_dof_checks.sv
+	@$(call bound_scan,$(FAULT_DIR)/$@,$(FAULT_DIR)/$@/luverne_dof_checks.sv) | tee $(FAULT_DIR)/$@.log
+	@$(call expect_failure,bound-scan,tap_weight_gate)
 
 # a run measured over the partial run's window whose schedule is not the partial run's
 fault-power-window: $(SIM_MODELS)/primitives.v $(CHECK_LIBS) $(POWER_LEFS)
