@@ -25,11 +25,11 @@ set_load 3 [get_ports *]
 
 # Port budgets count from the arrival of core_clk at the registers, late for -max delays and early for -min
 # ones. An input's delay adds it and an output's subtracts it. At ff the mean over 10637 register
-# clock pins (SRAMs left out) is 202.867 ps early and 239.629 ps late (221.248 ps midway), timed on
+# clock pins (SRAMs left out) is 220.681 ps early and 259.998 ps late (240.339 ps midway), timed on
 # build/pnr/final.odb with build/handoff/luverne_dof_ff.spef and the functional constraints.
 # Sign-off times each corner against that corner's own arrival, so each corner has a file of its own.
-set core_clk_early 202.867
-set core_clk_late 239.629
+set core_clk_early 220.681
+set core_clk_late 259.998
 
 # input stream
 set stream_in [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
