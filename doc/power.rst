@@ -1,9 +1,6 @@
-Luverne-DOF power note
-======================
-
-Power is measured at TT on the routed netlist of layout L11 with its extracted parasitics, from the activity
-of three testbench runs and two diagnostic runs, by ``make check-power`` after run ``l11t``. Standard-cell
-power is the total less the SRAMs. The spare cells of L11 draw 0.000 mW in every run. The SRAM power rests on
+Power is measured at TT on the routed netlist of layout L12 with its extracted parasitics, from the activity
+of three testbench runs and two diagnostic runs, by ``make check-power`` after run ``l12t``. Standard-cell
+power is the total less the SRAMs. The spare cells of L12 draw 0.000 mW in every run. The SRAM power rests on
 the SRAM's typical Liberty view, which charges 1.345 pJ on every clock edge whatever its enables do, and is an
 estimate.
 
@@ -21,44 +18,44 @@ estimate.
      - Total (mW)
    * - workload
      - 1565 to 6077
-     - 17.73
-     - 19.17
-     - 9.94
-     - 46.83
+     - 17.64
+     - 18.23
+     - 11.11
+     - 46.97
      - 63.93
-     - 110.76
+     - 110.90
    * - idle
      - 958 to 15757
      - 0.24
-     - 0.11
-     - 1.08
-     - 1.44
+     - 0.09
+     - 1.24
+     - 1.58
      - 63.93
-     - 65.37
+     - 65.51
    * - partial
      - 1565 to 6077
-     - 9.19
-     - 9.75
-     - 6.38
-     - 25.32
+     - 9.16
+     - 9.11
+     - 7.31
+     - 25.58
      - 63.93
-     - 89.25
+     - 89.51
    * - partial_focus
      - 1565 to 6077
-     - 4.67
-     - 4.18
-     - 4.68
-     - 13.53
+     - 4.65
+     - 3.58
+     - 5.44
+     - 13.68
      - 63.93
-     - 77.46
+     - 77.61
    * - partial_near
      - 1565 to 6077
-     - 12.69
-     - 14.32
-     - 7.68
-     - 34.70
+     - 12.67
+     - 13.52
+     - 8.75
+     - 34.94
      - 63.93
-     - 98.63
+     - 98.87
 
 The workload run is the full load: every pixel out of focus with CoC spread over the whole range, random RGB,
 rows back to back and the sink always ready. The idle window is 20,000 cycles with ``s_axis_tvalid`` low after
@@ -76,32 +73,33 @@ of row and only its small-blur kind, with the partial run's schedule, and are me
      - Limit
      - With SRAM power
    * - idle to full load
-     - 3.1%
+     - 3.4%
      - 15%
-     - 59.0%
+     - 59.1%
    * - partial load to full load
-     - 54.1%
+     - 54.5%
      - 50%
-     - 80.6%
+     - 80.7%
    * - in-focus rows to full load
-     - 28.9%
+     - 29.1%
      - n/a
-     - 69.9%
+     - 70.0%
    * - small-blur rows to full load
-     - 74.1%
+     - 74.4%
      - n/a
-     - 89.0%
+     - 89.2%
    * - full load
-     - 100% (46.8 mW)
+     - 100% (47.0 mW)
      - n/a
-     - 100% (110.8 mW)
+     - 100% (110.9 mW)
 
-The idle ratio is met. The partial-load ratio is not and stands in the pending list. Layout L9, before the
-spare cells, gave 54.0% (46.8 and 25.3 mW, run ``full10``), and layout L10, whose clock tree above the gates
-held 27 more buffers and cost 0.31 mW more at every load, 54.2% (46.1 and 25.0 mW, run ``full13``). L11 has
-L9's tree again (run record Layout L11). Layout L7, before the
-pass rings and the window's reach gating, gave 60.7% (49.2 and 29.9 mW, run ``full7``), and layout L8, before
-the short reciprocal, 56.2% (47.9 and 26.9 mW, run ``full8``).
+The idle ratio is met. The partial-load ratio is not and stands in the pending list. Layout L12 draws 1.18 mW
+at every load in the clock tree above the gates, which the tree builder drew with 114 buffers on L12's
+placement, against 64 buffers and 1.02 mW in layout L11, which gave 54.1% (46.8 and 25.3 mW, run ``l11t``; run
+record Layout L12). Layout L9, before the spare cells, gave 54.0% (46.8 and 25.3 mW, run ``full10``), and
+layout L10, whose tree above the gates held 27 more buffers than L9's, 54.2% (46.1 and 25.0 mW, run
+``full13``). Layout L7, before the pass rings and the window's reach gating, gave 60.7% (49.2 and 29.9 mW, run
+``full7``), and layout L8, before the short reciprocal, 56.2% (47.9 and 26.9 mW, run ``full8``).
 
 Where the partial load goes
 ---------------------------

@@ -478,3 +478,55 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,348
+   * - L12
+     - the RTL whose input slice lowers ``s_axis_tready`` one edge before its reset, with L11's flow and
+       settings; the tree builder drew 114 buffers above the clock gates against L11's 64 (``layout_reset.rst``)
+     - GDS
+     - +5.0
+     - 0
+     - +13.9
+     - 4, by 4 tracks
+     - 0
+     - 23,249
+   * - l12t
+     - ``signoff run --only slack,electrical,clocks,corners,parasitics,routing`` on L12: all six pass, port
+       skew 25.1 ps; ``make check-power`` after it: idle 3.4%, partial 54.5% (``layout_reset.rst``)
+     - sign-off
+     - +7.2
+     - 0
+     - +13.0
+     - n/a
+     - n/a
+     - 23,249
+   * - full19
+     - ``signoff run --record`` on L12: SIGNOFF PASS, 30 checks, rebuilt (12 committed hand-off views) and
+       faults (6 of 6) among them; ``runs/signoff.csv`` holds L12's figures; ``make check-clock`` 25.0 ps,
+       ``make check-views`` pass
+     - sign-off
+     - +7.2
+     - 0
+     - +13.0
+     - n/a
+     - 0 deck markers
+     - 23,249
+   * - eco8
+     - metal-only ECO ``sof_rowerr`` on L12 (``eco_rehearsals.rst``): 9 spare gates, 23 nets routed again,
+       the equivalence check proves it; SIGNOFF PARTIAL, 22 checks pass, 9 of 9 expected figures
+     - sign-off
+     - +6.0
+     - 0
+     - +13.0
+     - n/a
+     - 0 deck markers
+     - 23,249
+   * - eco9
+     - metal-only ECO ``frame_error`` on L12: the spare flop on scan chain 9, 5 spare gates and 1 hold
+       buffer, 21 nets routed again, the equivalence check proves it; SIGNOFF PARTIAL, 22 checks pass, 9 of 9
+       expected figures
+     - sign-off
+     - +7.2
+     - 0
+     - +13.0
+     - n/a
+     - 0 deck markers
+     - 23,249

@@ -444,3 +444,56 @@ and each ran as a whole draw of the ECO configuration::
 
 The draws reached all 8 windows of ``sof_rowerr`` and all 22 of the 22 of ``frame_error``, and every draw
 passed with no judged marker.
+
+Layout L12
+----------
+
+Both cases were made again from layout L12 in ``build/pnr`` with the make targets of the README and 8 threads,
+beside other runs. The runs are ``eco8`` (``sof_rowerr``) and ``eco9`` (``frame_error``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``sof_rowerr``, eco8
+     - ``frame_error``, eco9
+   * - spares used
+     - 9 gates of groups 22, 23 and 31
+     - 5 gates of groups 14, 37 and 38, the flop of group 37 and 1 buffer for hold
+   * - scan link
+     - none
+     - chain 9, ``spare_g37_flop`` between ``u_linebuf.g_table[10].reach[2]$_DFF_P_`` and
+       ``u_linebuf.g_table[10].reach[3]$_DFF_P_`` (0.54 um of detour): 666 flops, output no longer inverted;
+       16 chains returned their patterns in simulation
+   * - pins moved, nets routed again
+     - 27, 23
+     - 29, 21
+   * - ``make eco-equivalence``
+     - EQUIVALENT (exit 0)
+     - EQUIVALENT (exit 0), 33 s
+   * - sign-off setup, func at SS
+     - +6.0 ps, ``s_axis_tdata[37]`` to ``u_input_slice.main_beat[37]``
+     - +7.2 ps, as the base
+   * - sign-off hold, worst
+     - +13.0 ps at FF, as the base
+     - +13.0 ps at FF, as the base
+   * - frozen: cells added, removed, moved; items unchanged
+     - 0, 0, 0; 9 of 9
+     - 1, 0, 0; 9 of 9
+   * - sign-off run
+     - SIGNOFF PARTIAL, 22 passed
+     - SIGNOFF PARTIAL, 22 passed
+   * - ``expected.txt``
+     - 9 of 9
+     - 9 of 9
+   * - ``make eco``, ``make eco-signoff``
+     - 134 s, 14.5 minutes
+     - 246 s, 14.5 minutes
+
+``sof_rowerr`` passes on L12, where it missed setup by 3.8 ps on L11. Its worst path after the edit is the
+base's worst path, 1.2 ps worse than in the base; the paths through its patch were not looked at further. ``scripts/eco_patch.py windows`` lists 18 windows
+that the rerouted wires of ``sof_rowerr`` cross (c23r00, c24r00, c24r03 to c24r08, c25r00 to c25r07, c26r02,
+c26r04) and 12 for ``frame_error`` (c13r10, c14r10 to c14r13, c15r11 to c15r13, c16r11 to c19r11). The deck's
+own draw of each sign-off run reached 7 and 3 of them, each passing. No further draws were made over the
+rerouted wires of L12's rehearsals, so 11 and 9 of those windows were not checked.
