@@ -530,3 +530,15 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,249
+   * - full20
+     - ``make signoff`` from a clean checkout of ``1c72222`` with an empty ``HOME``: the layout rebuilt equal to
+       L12, SIGNOFF PASS with 30 checks, the record among them, every figure equal to ``full19``; the
+       project's checks pass but the partial-load ratio (54.5%); ``make check-clock`` 25.0 ps,
+       ``make check-views`` pass; 40 minutes
+     - sign-off
+     - +7.2
+     - 0
+     - +13.0
+     - n/a
+     - 0 deck markers
+     - 23,249
