@@ -542,3 +542,14 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,249
+   * - drc12
+     - the deck's draws on L12 (``layout_drc.rst``): 29 of the seeds chosen for L11 run whole, with the draw of
+       ``full19`` 320 of 378 windows, every draw passing; 58 windows, 54 over or beside the SRAMs and 4 at
+       the die's edges, not reached
+     - sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 deck markers
+     - 23,249

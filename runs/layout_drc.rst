@@ -1548,3 +1548,32 @@ screening. The draws were stopped for the session's time. The 40 windows lie ove
 east edge, where the grid's via stacks over the SRAMs are those of L9, whose union of all 378 windows passed,
 and the only changes of L11 against L9 are the spare cells and the routing. That argues for them and checks
 none of them.
+
+Layout L12: windows reached by the draws of L11's chosen seeds (run ``drc12``)
+------------------------------------------------------------------------------
+
+Layout L12 was placed anew from the changed netlist, so no draw of L11 counts for it. A seed draws mostly the
+same windows on both layouts: screened on L12, seed 5 drew 69 of the 76 windows that it drew on L11. No seed
+was screened further on L12. The seeds chosen for L11 (run ``drc11``) ran whole on L12 in the order in which
+they were counted there, five at a time, each as::
+
+    signoff run signoff/luverne_dof.toml --only drc --seed N -j 3 --out build/signoff/l12_drc_seedN
+
+A draw took 23 to 28 minutes beside four others. Seeds 232, 237, 248 and 255 of L11's 33 were not run, for
+time. The draw without a seed is that of the record run ``full19``. The 30 draws were counted in the order
+they ended (output in ``drc12_count.txt``)::
+
+    scripts/drc_windows.py --def build/pnr/final/luverne_dof.def --map --cells \
+        --lef build/kit/fakeram_256x64.lef build/signoff/luverne_dof build/signoff/l12_drc_seed2 ...
+
+Every draw passed with no judged marker (35,377 to 38,296 markers of the rules that stock blocks break too).
+Together they reached 320 of the 378 windows. The 58 not reached lie wholly (25) or partly (29) over SRAMs,
+and 4 are clear of them (c00r03, c25r13, c26r00 and c26r01, at the die's west and east edges). 54 of the 58
+hold no logic cell and the other 4 fewer than 100. Windows without a logic cell were drawn at 2.34% a draw, so
+about 40 further draws would be expected to reach 33 of the 54. The 58 windows were not checked on L12::
+
+    c00r03 c00r04 c01r06 c01r07 c01r08 c01r10 c01r12 c01r13 c04r06 c04r11 c04r13 c05r05
+    c05r06 c05r07 c05r08 c05r09 c05r10 c05r12 c06r07 c06r08 c06r09 c06r10 c06r13 c07r10
+    c10r07 c10r13 c11r05 c11r07 c11r09 c11r10 c12r05 c12r07 c12r08 c12r10 c12r11 c12r13
+    c13r13 c16r05 c16r06 c16r09 c16r11 c16r12 c17r09 c17r10 c17r11 c17r13 c18r13 c21r06
+    c21r08 c21r11 c22r10 c22r11 c22r12 c23r10 c23r12 c25r13 c26r00 c26r01
