@@ -154,10 +154,11 @@ scan_reorder $scan_chains $results/reports/cts.scan.rpt
 # Port registers
 # The port budgets count from the mean arrival of all registers, and sign-off holds every register on a port
 # path within 5% of the period of it. The tree builder balances gated branches coarsely and places some
-# leaves late, so a late port register moves up the tree a level at a time, while that brings it nearer the
-# mean and harms no other port register. Behind a clock gate the gate moves, with all its registers;
-# elsewhere the tree buffer that drives the register moves. This follows the scan reorder, since the last
-# register of a chain drives a port.
+# leaves late, so a late port register moves to an earlier net of its clock domain, the one that brings it
+# nearest the mean while that harms no other port register, one move a round. A level of the tree can be
+# worth more than the whole allowance, so a move may go to a branch beside an ancestor, not only up. Behind a
+# clock gate the gate moves, with all its registers; elsewhere the tree buffer that drives the register moves.
+# This follows the scan reorder, since the last register of a chain drives a port.
 proc tree_register_pins {} {
     set pins {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -271,33 +272,94 @@ proc less {a b} {
     expr {$worst_a < $worst_b - 0.1 || ($worst_a <= $worst_b + 0.1 && $total_a < $total_b - 0.1)}
 }
 
-# Moves the clock input iterm up the tree while the group's latest register lies over the target and each
-# step lessens the port registers' excess; returns the levels moved.
-proc pull_up {iterm group} {
-    set levels 0
-    set before [excess]
-    while {[tcl::mathfunc::max {*}[deviations $group]] > $::port_register_target} {
-        set net [$iterm getNet]
+# The nets that a clock input may move to without leaving its clock gate's domain: from the net that drives
+# iterm up through tree buffers to the first net that another cell drives, a clock gate or the port, and every
+# tree buffer's output net below that one.
+proc domain_nets {iterm} {
+    set net [$iterm getNet]
+    while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::tree_cells} {
             break
         }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set nets [list $net]
+    set index 0
+    while {$index < [llength $nets]} {
+        foreach load [[lindex $nets $index] getITerms] {
+            set inst [$load getInst]
+            if {[$load isInputSignal] && [[$inst getMaster] getName] in $::tree_cells} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+        incr index
+    }
+    return $nets
+}
+
+# the clock arrival at the driver of a net, in ps; 0 at the clock port
+proc net_arrival {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0.0
+    }
+    get_property [sta_pin [$driver getInst] [[$driver getMTerm] getName]] arrival_max_rise
+}
+
+# Moves the clock input iterm to the net of its domain that brings the group's registers nearest the mean,
+# where that lessens the port registers' excess. The nets tried are those driven earlier than iterm's own,
+# within rehang_distance um of it, the rehang_tries whose arrival lies nearest the one that would centre the
+# group on the mean. Returns the net moved to, or an empty string.
+proc rehang {iterm group} {
+    set before [excess]
+    set net [$iterm getNet]
+    set spread [deviations $group]
+    set arrival [net_arrival $net]
+    set aim [expr {$arrival - ([tcl::mathfunc::min {*}$spread] + [tcl::mathfunc::max {*}$spread]) / 2.0}]
+    lassign [[$iterm getInst] getLocation] x y
+    set reach [expr {$::rehang_distance * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set candidates {}
+    foreach candidate [domain_nets $iterm] {
+        if {$candidate eq $net} {
+            continue
+        }
+        set candidate_arrival [net_arrival $candidate]
+        if {$candidate_arrival >= $arrival - 1.0} {
+            continue
+        }
+        set driver [$candidate getFirstOutput]
+        if {$driver ne "NULL"} {
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
+                continue
+            }
+        }
+        lappend candidates [list [expr {abs($candidate_arrival - $aim)}] $candidate]
+    }
+    set best {}
+    foreach entry [lrange [lsort -real -index 0 $candidates] 0 [expr {$::rehang_tries - 1}]] {
+        set candidate [lindex $entry 1]
         $iterm disconnect
-        $iterm connect [[[$driver getInst] findITerm A] getNet]
+        $iterm connect $candidate
         estimate_parasitics -placement
         set after [excess]
-        puts [format "port registers: %s to %s, excess %.1f (sum %.1f) to %.1f (sum %.1f) ps" \
-            [[$iterm getInst] getName] [[$iterm getNet] getName] {*}$before {*}$after]
-        if {![less $after $before]} {
-            $iterm disconnect
-            $iterm connect $net
-            estimate_parasitics -placement
-            break
+        if {[less $after $before] && (![llength $best] || [less $after [lindex $best 0]])} {
+            set best [list $after $candidate]
         }
-        set before $after
-        incr levels
+        $iterm disconnect
+        $iterm connect $net
     }
-    return $levels
+    if {![llength $best]} {
+        estimate_parasitics -placement
+        return ""
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+    estimate_parasitics -placement
+    puts [format "port registers: %s from %s to %s, excess %.1f (sum %.1f) to %.1f (sum %.1f) ps" \
+        [[$iterm getInst] getName] [$net getName] [[lindex $best 1] getName] {*}$before {*}[lindex $best 0]]
+    return [[lindex $best 1] getName]
 }
 
 estimate_parasitics -placement
@@ -322,16 +384,45 @@ for {set round 1} {$round <= 4} {incr round} {
                 lappend group $pin
             }
         }
-        set levels [pull_up [clock_input $handle] $group]
+        set target [rehang [clock_input $handle] $group]
         set spread [deviations $group]
-        puts [format "port registers: round %d, %s above %d of them, %d levels up, now %+.0f to %+.0f ps" \
-            $round $name [llength $group] $levels [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
-        incr moved $levels
+        puts [format "port registers: round %d, %s above %d of them, %s, now %+.0f to %+.0f ps" \
+            $round $name [llength $group] [expr {$target eq "" ? "stays" : "moved to $target"}] \
+            [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+        if {$target ne ""} {
+            incr moved
+        }
     }
     if {!$moved} {
         break
     }
 }
+# Tree buffers that drive nothing after the moves still switch with the clock: they go, and with them a
+# buffer whose only load they were.
+set removed 0
+set idle 1
+while {$idle} {
+    set idle 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $tree_cells} {
+            continue
+        }
+        if {[[[$inst findITerm A] getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set idle 1
+        }
+    }
+}
+estimate_parasitics -placement
+puts "clock tree: $removed tree buffers that drove nothing removed"
 set spread [deviations $port_pins]
 puts [format "port registers: %d, from %+.0f to %+.0f ps of the mean" [llength $port_pins] \
     [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Clock tree above the clock gates of a placed or routed DEF: the buffers that the clock port reaches through
-buffers alone, by cell and by what they drive, and how many of them drive a single buffer.
+buffers alone, by cell and by what they drive, and how many of them drive a single buffer. With --gate, the
+same for the tree behind that clock gate, down to the next clock gates.
 
-    scripts/clock_root_tree.py --def build/pnr/final/luverne_dof.def [--clock core_clk] [--list]
+    scripts/clock_root_tree.py --def build/pnr/final/luverne_dof.def [--clock core_clk] [--gate INSTANCE]
+        [--list]
 """
 import argparse
 import re
@@ -64,6 +66,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--gate", help="clock gate instance whose tree is counted in place of the port's")
     parser.add_argument("--list", action="store_true", help="print every buffer")
     args = parser.parse_args()
 
@@ -75,10 +78,16 @@ def main():
         for instance, pin in pins:
             if pin in OUTPUTS:
                 driven[instance] = name
+    start = args.clock
+    if args.gate is not None:
+        if args.gate not in components or kind(components[args.gate][0]) != "clock gate" \
+                or args.gate not in driven:
+            sys.exit(f"clock-root-tree: {args.def_file} has no clock gate {args.gate} that drives a net")
+        start = driven[args.gate]
 
     buffers = []
     sinks = Counter()
-    pending = [(args.clock, 0)]
+    pending = [(start, 0)]
     while pending:
         net, level = pending.pop()
         for instance, pin in nets[net]:
@@ -95,7 +104,8 @@ def main():
 
     by_cell = Counter(master for _, master, _, _ in buffers)
     single = sum(1 for *_, loads in buffers if loads == Counter(buffer=1))
-    print(f"clock tree above the gates of {args.clock} in {args.def_file}")
+    where = f"behind {args.gate}" if args.gate is not None else f"of {args.clock}"
+    print(f"clock tree above the gates {where} in {args.def_file}")
     print(f"buffers: {len(buffers)}, " + ", ".join(f"{count} {cell}" for cell, count in sorted(by_cell.items())))
     print(f"buffers that drive a single buffer: {single}")
     print("sinks: " + ", ".join(f"{count} {name}" for name, count in sorted(sinks.items())))
