@@ -1,6 +1,9 @@
-Power is measured at TT on the routed netlist of layout L12 with its extracted parasitics, from the activity
-of three testbench runs and two diagnostic runs, by ``make check-power`` after run ``l12t``. Standard-cell
-power is the total less the SRAMs. The spare cells of L12 draw 0.000 mW in every run. The SRAM power rests on
+Luverne-DOF power note
+======================
+
+Power is measured at TT on the routed netlist of layout L13 with its extracted parasitics, from the activity
+of three testbench runs and two diagnostic runs, by ``make check-power`` after run ``l13t``. Standard-cell
+power is the total less the SRAMs. The spare cells of L13 draw 0.000 mW in every run. The SRAM power rests on
 the SRAM's typical Liberty view, which charges 1.345 pJ on every clock edge whatever its enables do, and is an
 estimate.
 
@@ -18,44 +21,44 @@ estimate.
      - Total (mW)
    * - workload
      - 1565 to 6077
-     - 17.64
-     - 18.23
-     - 11.11
-     - 46.97
+     - 17.58
+     - 18.78
+     - 9.21
+     - 45.57
      - 63.93
-     - 110.90
+     - 109.50
    * - idle
      - 958 to 15757
      - 0.24
-     - 0.09
-     - 1.24
-     - 1.58
+     - 0.08
+     - 1.13
+     - 1.45
      - 63.93
-     - 65.51
+     - 65.38
    * - partial
      - 1565 to 6077
-     - 9.16
-     - 9.11
-     - 7.31
-     - 25.58
+     - 9.15
+     - 9.32
+     - 6.09
+     - 24.55
      - 63.93
-     - 89.51
+     - 88.48
    * - partial_focus
      - 1565 to 6077
-     - 4.65
-     - 3.58
-     - 5.44
-     - 13.68
+     - 4.67
+     - 3.57
+     - 4.57
+     - 12.80
      - 63.93
-     - 77.61
+     - 76.73
    * - partial_near
      - 1565 to 6077
-     - 12.67
-     - 13.52
-     - 8.75
-     - 34.94
+     - 12.64
+     - 13.75
+     - 7.27
+     - 33.65
      - 63.93
-     - 98.87
+     - 97.59
 
 The workload run is the full load: every pixel out of focus with CoC spread over the whole range, random RGB,
 rows back to back and the sink always ready. The idle window is 20,000 cycles with ``s_axis_tvalid`` low after
@@ -73,33 +76,35 @@ of row and only its small-blur kind, with the partial run's schedule, and are me
      - Limit
      - With SRAM power
    * - idle to full load
-     - 3.4%
+     - 3.2%
      - 15%
-     - 59.1%
+     - 59.7%
    * - partial load to full load
-     - 54.5%
+     - 53.9%
      - 50%
-     - 80.7%
+     - 80.8%
    * - in-focus rows to full load
-     - 29.1%
+     - 28.1%
      - n/a
-     - 70.0%
+     - 70.1%
    * - small-blur rows to full load
-     - 74.4%
+     - 73.9%
      - n/a
-     - 89.2%
+     - 89.1%
    * - full load
-     - 100% (47.0 mW)
+     - 100% (45.6 mW)
      - n/a
-     - 100% (110.9 mW)
+     - 100% (109.5 mW)
 
-The idle ratio is met. The partial-load ratio is not and stands in the pending list. Layout L12 draws 1.18 mW
-at every load in the clock tree above the gates, which the tree builder drew with 114 buffers on L12's
-placement, against 64 buffers and 1.02 mW in layout L11, which gave 54.1% (46.8 and 25.3 mW, run ``l11t``; run
-record Layout L12). Layout L9, before the spare cells, gave 54.0% (46.8 and 25.3 mW, run ``full10``), and
-layout L10, whose tree above the gates held 27 more buffers than L9's, 54.2% (46.1 and 25.0 mW, run
-``full13``). Layout L7, before the pass rings and the window's reach gating, gave 60.7% (49.2 and 29.9 mW, run
-``full7``), and layout L8, before the short reciprocal, 56.2% (47.9 and 26.9 mW, run ``full8``).
+The idle ratio is met. The partial-load ratio is not and stands in the pending list. The clock tree of L13 is
+balanced only as far as the data paths need, which spares the chains of buffers that a tighter balance put
+above and behind the clock gates: the tree above the gates draws 1.07 mW at every load, and the trees behind
+the gates that stay open through the partial run 1.80 mW (run record Layout L13). Layout L12, built with a
+skew limit that made the tree builder balance as tightly as it could, gave 54.5% (47.0 and 25.6 mW, run
+``l12t``), layout L11 54.1% (46.8 and 25.3 mW, run ``l11t``), and layout L9, before the spare cells, 54.0%
+(46.8 and 25.3 mW, run ``full10``). Layout L7, before the pass rings and the window's reach gating, gave 60.7%
+(49.2 and 29.9 mW, run ``full7``), and layout L8, before the short reciprocal, 56.2% (47.9 and 26.9 mW, run
+``full8``).
 
 Where the partial load goes
 ---------------------------

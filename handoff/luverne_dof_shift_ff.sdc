@@ -25,11 +25,11 @@ set_load 3 [get_ports *]
 
 # Port budgets count from the arrival of core_clk at the registers, late for -max delays and early for -min
 # ones. An input's delay adds it and an output's subtracts it. At ff the mean over 10637 register
-# clock pins (SRAMs left out) is 220.681 ps early and 259.998 ps late (240.339 ps midway), timed on
+# clock pins (SRAMs left out) is 206.192 ps early and 244.704 ps late (225.448 ps midway), timed on
 # build/pnr/final.odb with build/handoff/luverne_dof_ff.spef and the functional constraints.
 # Sign-off times each corner against that corner's own arrival, so each corner has a file of its own.
-set core_clk_early 220.681
-set core_clk_late 259.998
+set core_clk_early 206.192
+set core_clk_late 244.704
 
 # input stream
 set stream_in [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]

@@ -25,11 +25,11 @@ set_load 3 [get_ports *]
 
 # Port budgets count from the arrival of core_clk at the registers, late for -max delays and early for -min
 # ones. An input's delay adds it and an output's subtracts it. At ss the mean over 10637 register
-# clock pins (SRAMs left out) is 402.140 ps early and 479.929 ps late (441.034 ps midway), timed on
+# clock pins (SRAMs left out) is 374.013 ps early and 449.535 ps late (411.774 ps midway), timed on
 # build/pnr/final.odb with build/handoff/luverne_dof_ss.spef and the functional constraints.
 # Sign-off times each corner against that corner's own arrival, so each corner has a file of its own.
-set core_clk_early 402.140
-set core_clk_late 479.929
+set core_clk_early 374.013
+set core_clk_late 449.535
 
 # input stream
 set stream_in [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]

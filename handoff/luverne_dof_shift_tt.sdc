@@ -25,11 +25,11 @@ set_load 3 [get_ports *]
 
 # Port budgets count from the arrival of core_clk at the registers, late for -max delays and early for -min
 # ones. An input's delay adds it and an output's subtracts it. At tt the mean over 10637 register
-# clock pins (SRAMs left out) is 286.402 ps early and 339.289 ps late (312.846 ps midway), timed on
+# clock pins (SRAMs left out) is 265.788 ps early and 317.029 ps late (291.408 ps midway), timed on
 # build/pnr/final.odb with build/handoff/luverne_dof_tt.spef and the functional constraints.
 # Sign-off times each corner against that corner's own arrival, so each corner has a file of its own.
-set core_clk_early 286.402
-set core_clk_late 339.289
+set core_clk_early 265.788
+set core_clk_late 317.029
 
 # input stream
 set stream_in [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]

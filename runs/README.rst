@@ -553,3 +553,100 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,249
+   * - p11
+     - ``make check-power`` again on the saved L11 database: 54.1% (25.317 of 46.829 mW) as in ``l11t``, and
+       the per-unit report set beside L12's (``layout_tree_balance.rst``)
+     - sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 23,348
+   * - c1
+     - the tree stage alone on L12's placement with the skew limit of 25 ps: L12's tree, 1,416 tree buffers,
+       114 above the clock gates (``layout_tree_balance.rst``)
+     - tree
+     - +4.9
+     - 0
+     - +6.1
+     - n/a
+     - n/a
+     - 23,039
+   * - c2
+     - as ``c1`` with a limit of 40 ps: the same tree
+     - tree
+     - +4.9
+     - 0
+     - +6.1
+     - n/a
+     - n/a
+     - 23,039
+   * - c3
+     - as ``c1`` with a limit of 88 ps: 1,035 tree buffers, 90 above the gates, latency 78 ps shorter; port
+       registers left at -16 to +38 ps of the mean
+     - tree
+     - +17.6
+     - 0
+     - +8.1
+     - n/a
+     - n/a
+     - 23,028
+   * - c4
+     - as ``c1`` with a limit of 77 ps: the tree of ``c3``
+     - tree
+     - +17.6
+     - 0
+     - +8.1
+     - n/a
+     - n/a
+     - 23,028
+   * - c5
+     - as ``c1`` with ``BUFx2`` among the tree cells: 1,500 tree buffers, 160 above the gates
+     - tree
+     - +16.4
+     - 0
+     - +4.2
+     - n/a
+     - n/a
+     - 23,067
+   * - c6
+     - the tree stage alone on L11's placement with a limit of 88 ps: 967 tree buffers against L11's 1,325, 86
+       above the gates against 64
+     - tree
+     - +7.8
+     - 0
+     - +8.0
+     - n/a
+     - n/a
+     - 23,004
+   * - l13a
+     - limit 88 ps and port registers moved to the nearest fitting net of their domain, from L12's placement:
+       port registers at -17 to +23 ps; ``make check-power``: idle 3.2%, partial 53.8%
+     - GDS
+     - +6.4
+     - 0
+     - +13.3
+     - 1, by 1 track
+     - 0
+     - 23,393
+   * - L13
+     - ``l13a`` with the tree buffers that drive nothing removed (6), the committed flow; 84 buffers above the
+       clock gates (``layout_tree_balance.rst``)
+     - GDS
+     - +11.3
+     - 0
+     - +13.1
+     - 10, by 10 tracks
+     - 0
+     - 23,300
+   * - l13t
+     - ``signoff run --only slack,electrical,clocks,corners,parasitics,routing`` on L13: all six pass, port
+       skew 28.1 ps, clock slew 39.1 ps; ``make check-power`` after it: idle 3.2%, partial 53.9%
+     - sign-off
+     - +15.9
+     - 0
+     - +12.6
+     - n/a
+     - n/a
+     - 23,300

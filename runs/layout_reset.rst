@@ -118,10 +118,11 @@ repository rebuilds. The run took 3 minutes 11 s from synthesis to the final sta
 Timing improved and the flow's own setup figure is positive again, so the layout gate passes it without a
 pending row. The power got worse. On L12's placement the clock tree builder drew 114 buffers above the clock
 gates, 30 of which drive a single buffer, against 64 and 11 in L11, and a tree whose latency at the registers
-is 34 ps longer. That part of the tree runs at every load and costs 0.16 mW more, which accounts for 0.3 of
-the 0.4 points by which the partial-load ratio rose. This is the same kind of tree as in layout L10 (run
-record Layout L11): the builder's clustering and balancing follow the placement, and the placement of L12
-differs from L11's in every cell once the netlist changed. No run tried to win back L11's tree on L12.
+is 34 ps longer. That part of the tree runs at every load and costs 0.16 mW more, which accounts for 0.15 of
+the 0.4 points by which the partial-load ratio rose (first given here as 0.3; the run record Layout L13 shows
+the sum and where the rest went). This is the same kind of tree as in layout L10 (run record Layout L11): the
+builder's clustering and balancing follow the placement, and the placement of L12 differs from L11's in every
+cell once the netlist changed. Layout L13 mends the cause (``layout_tree_balance.rst``).
 
 What was not checked
 --------------------
