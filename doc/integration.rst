@@ -6,7 +6,7 @@ compositor, which blends the blurred image with the sharp one. This note gives w
 what it can rely on. The ports and their rules are in the Luverne-DOF interface, and the design and its physical
 plan are in the Luverne-DOF specification.
 
-Figures taken from the layout come from sign-off run full19 on layout L12. The tables that hold them are generated
+Figures taken from the layout come from sign-off run full21 on layout L13. The tables that hold them are generated
 from the build outputs by ``make integration-tables``, which stops if an input is missing or cannot be read, so
 a new layout gets new tables.
 
@@ -121,7 +121,7 @@ take, its setup included. The minimum delays are 0, so the SoC's data may change
 arrival, and the hold of the SoC's capturing flops must be met by its own wire and clock. Both streams are
 registered on both sides of the boundary.
 
-The SRAM clocks arrive about 100 ps before the mean of the registers by design, to cover the SRAM's input hold
+The SRAM clocks arrive before the mean of the registers by design, about 100 ps, to cover the SRAM's input hold
 (the Luverne-DOF specification, section Clock tree). The clock report's smallest insertion delay is that of a
 flop, and the SRAMs' arrivals are listed apart.
 
@@ -162,7 +162,7 @@ reading gave 21.7% on layout L3).
 
 The SoC must connect to every M9 strap of each net at least at these points. With fewer or other points the
 drop in the table does not hold, and the analysis must be run again with the SoC's points. The block's limit is
-its share of the SoC's budget, and the SoC's drop to these points adds to it. In run full19 the worst drop of
+its share of the SoC's budget, and the SoC's drop to these points adds to it. In run full21 the worst drop of
 each net lies at an SRAM, whose current rests on the SRAM's typical view (see SRAM views). The Luverne-DOF power
 note gives the block's power at TT, SRAMs included. The SRAM's Liberty charges its clock energy on every cycle,
 so the SRAMs' share does not fall when the block is idle. The partial-load power target of the requirements is
@@ -174,7 +174,7 @@ Scan
 ``scan_en`` is held at 0 in function and at 1 for shift. Capture runs with ``scan_en`` at 0. ``scan_en`` also
 opens every clock gate, so the whole block shifts. The shift mode is timed at a period of 10 ns (100 MHz), with
 the same clock uncertainty and derates as the function mode and with the port delays of the shift column in
-the Luverne-DOF interface, section Port timing, counted from the same mean arrival. Sign-off run full19 passed
+the Luverne-DOF interface, section Port timing, counted from the same mean arrival. Sign-off run full21 passed
 setup and hold in both modes at every corner. The chains are stitched after placement, so their order is in the
 routed netlist. The SRAMs are not scanned and have no test bypass, so in capture the line buffer's read
 registers take the SRAMs' outputs, which the pattern set must treat as unknown unless it models the macros.
@@ -231,17 +231,17 @@ spares come in groups of 13 cells, each of which holds one of every kind that su
      - 1 each
      - the low tie holds every input of the group, and the high one gives a constant 1 to a fix
 
-Layout L12 has 40 groups of 520 cells. The placement stage plans them on the global placement and creates them
+Layout L13 has 40 groups of 520 cells. The placement stage plans them on the global placement and creates them
 once the logic is legalized, each cell in a free site near its group's point, with every other cell held where
 it stands. Created earlier and legalized with the logic, as in layout L10, they moved the logic enough for the
 clock tree builder to draw a costlier tree above the clock gates (run record Layout L11). One group stands at
 the centre of the logic of every 40 by 30 um bin that holds 500 cells or more (26 groups), which spreads them
 over the logic south of the SRAM band and in the channels. Control logic is where a fix is likeliest, so one
-more group goes beside every control register that those leave more than 20 um away (14 groups in layout L12).
+more group goes beside every control register that those leave more than 20 um away (14 groups in layout L13).
 The control registers are those of the decoder, the input and output slices, the reset synchronizers, the line
 buffer's slot, row, tag and reach registers and the passes' valid, bypass, short, skip, tag and position
 registers, 722 in all. Every one of them lies within 25 um (Manhattan, from centre to centre) of a spare of
-each kind, which ``make check-floorplan`` proves on the placed layout (24.5 um at most in layout L12). Within
+each kind, which ``make check-floorplan`` proves on the placed layout (24.5 um at most in layout L13). Within
 40 um a control register has four groups in the median and two at least. Groups beside the slices keep 10 um
 from the south edge, where the pins and the port registers lie.
 
@@ -323,9 +323,9 @@ folder of a run of sign-off's parasitics check alone (``build/signoff/handoff``,
 when that folder holds no passing extraction of the routed DEF, or the folder given as ``HANDOFF_SIGNOFF``). ``make handoff`` takes them only from a run whose report gives the routed DEF the
 same SHA-256 as the DEF of the build, and stops on a missing file or a run of another layout. The hand-off SDC
 files measure each corner's arrival with the same file, so their arrivals are those of the parasitics that
-sign-off timed. On L12 with sign-off run ``full19`` the hand-off means lie within 0.1 ps of the run's (441.03
-against 441.03 ps at SS, 312.85 against 312.75 ps at TT, 240.34 against 240.29 ps at FF), and
-``make check-views`` found each hand-off SPEF identical to the extraction run's. On L9 to L11 they did too.
+sign-off timed. On L13 with sign-off run ``full21`` the hand-off means lie within 0.1 ps of the run's (411.77
+against 411.75 ps at SS, 291.41 against 291.43 ps at TT, 225.45 against 225.42 ps at FF), and
+``make check-views`` found each hand-off SPEF identical to the extraction run's. On L9 to L12 they did too.
 
 In shift mode the check reads the cell Liberty without the clock gate's conditional arcs, because with
 ``SE`` held at 1 the timer passes no clock edge through the gate, and an integrator's timer with the stock

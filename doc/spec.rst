@@ -749,10 +749,13 @@ Clock tree
 ~~~~~~~~~~
 
 The tree starts at the ``core_clk`` pin on the south edge. It is built of RVT buffers, the flavour of the
-flops (``BUFx4``, ``BUFx8`` and ``BUFx12f``, with a ``BUFx16f`` at the root), for a skew of 25 ps and a slew of
-50 ps. Each clock gate is placed at the root of its group's sub-tree, and the unit gates of the passes above
-their stage gates. The port registers of both streams are brought near the mean arrival of the registers,
-from which the port budgets count, as described below.
+flops (``BUFx4``, ``BUFx8`` and ``BUFx12f``, with a ``BUFx16f`` at the root), for a slew of 50 ps. Its skew
+limit of 88 ps lies above the part of the limit that the tree builder keeps back for what cells, legalizing
+and routing add, so the tree is balanced only as far as the data paths need and no chains of buffers pad the
+branches above and behind the clock gates, which run at every load; the registers' arrivals at SS then spread
+over about 100 ps. Each clock gate is placed at the root of its group's sub-tree, and the unit gates of the
+passes above their stage gates. The port registers of both streams are brought near the mean arrival of the
+registers, from which the port budgets count, as described below.
 
 The SRAM inputs need 50 ps of hold at all corners, so the SRAM clocks arrive about 100 ps before the mean
 arrival of the registers. The SRAM clock pins are taken off the clock net while the tree is built, since the
@@ -761,7 +764,8 @@ of each pin channel share one ``BUFx12f`` placed at the middle of their clock pi
 have four SRAMs each, and the fifth has the lone SRAM of the ninth column. Each of these buffers is first fed
 from the branch of the register tree nearest to it, leaving out the branches behind clock gates. It then moves
 up the tree one level at a time while its SRAMs arrive later than the aim, and stays on the branch whose arrival
-comes nearest to 100 ps before the registers.
+comes nearest to 100 ps before the registers. The levels are coarse, so the SRAM clocks lead the mean by 76 to
+156 ps at SS in layout L13.
 
 The early edge covers the hold of the write and address paths without rows of hold buffers at the macro pins,
 and it gives the read path the same time in addition. The read path then has the SRAM's 218 ps
@@ -773,12 +777,15 @@ register within 5% of the period, 37.0 ps, of the mean arrival of all registers,
 chain drives a ``scan_out`` port, so the port registers are taken once the chains are final. The tree builder
 balances gated branches coarsely and leaves some leaves late: in layout L7 the output slice's registers came
 46 to 48 ps after the mean at the south-east corner, ten levels below the root. Each port register more than
-12 ps late therefore has the clock gate above it, or else the leaf buffer that drives it, moved up the tree a
-level at a time, as long as each step lessens the largest excess of any port register over 12 ps, or keeps it
-and lessens their sum. The 12 ps leave room for what routing adds: a leaf with a long wire gained 13 ps between
-the tree's estimate and the extracted layout. The constraints are then read again with the clock propagated,
-so that the port budgets count from the mean arrival of the registers in the built tree, and setup and hold
-are repaired with no margin.
+12 ps late therefore has the clock gate above it, or else the leaf buffer that drives it, moved to an earlier
+net of its own clock domain within 60 um: of the eight nets whose arrival lies nearest to the one that centres
+its port registers on the mean, the one that lessens most the largest excess of any port register over 12 ps,
+or keeps it and lessens their sum, one move a round for four rounds. A level of the tree can be worth more
+than the whole allowance, so a move may go to a branch beside an ancestor. Tree buffers that drive nothing
+after the moves are removed. The 12 ps leave room for what routing adds: a leaf with a long wire gained 13 ps
+between the tree's estimate and the extracted layout. The constraints are then read again with the clock
+propagated, so that the port budgets count from the mean arrival of the registers in the built tree, and setup
+and hold are repaired with no margin.
 
 Throughput and latency
 ----------------------

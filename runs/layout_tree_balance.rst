@@ -222,10 +222,18 @@ requirements: the pending row stays with the new figure. ``l13a`` and L13 differ
 repair as well as in the six buffers, so the 0.04 points between them are not the buffers' alone; no run
 looked further. The tree above the gates of L13 has 84 buffers and draws 1.07 mW at every load, less than
 L12's 114 and 1.18 mW but more than L11's 64 and 1.02 mW; the saving comes mostly from the trees behind the
-gates that run through the partial run (2.87 mW against 3.48 mW in L12 and 3.04 mW in L11, table above).
-Setup gained 8.7 ps at sign-off. The SRAM groups' clocks lead the registers by 57 to 150 ps against the aim
-of 100 ps, since the SRAM step climbs the leaner tree in coarser levels; timing is met with it, and the step
-was not changed.
+gates that run through the partial run (2.87 mW against 3.48 mW in L12 and 3.04 mW in L11, table above). Setup
+gained 8.7 ps at sign-off. The SRAM groups' clocks lead the registers by 76 to 156 ps at SS on the routed
+layout (``make check-clock`` after ``full21``) against the aim of 100 ps, since the SRAM step climbs the
+leaner tree in coarser levels; three of the five SRAM buffers hang on the first branch of the tree, whose net
+then runs to the SRAM band, and the clock gates on that net see the slowest clock edge of the block
+(``u_vertical.u_unit_gate``: 166 ps at FF by sign-off's electrical check, limit 320 ps). Timing is met with
+it, and the SRAM step was not changed.
+
+The whole sign-off run ``full21`` (``signoff run --record``) on L13 ended in SIGNOFF PASS with 30 checks and
+the figures of ``l13t``; it reached the draw of the deck's windows listed in ``layout_drc.rst``, section
+Layout L13, and ``make check-clock`` after it put the farthest port register 29.3 ps from the mean (limit 37.0
+ps). The registers' arrivals at SS spread over 100.3 ps, against 52.1 ps in L12.
 
 What was not checked
 --------------------
