@@ -650,3 +650,34 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - n/a
      - 23,300
+   * - full21
+     - ``signoff run --record`` on L13: SIGNOFF PASS, 30 checks, rebuilt (12 committed hand-off views) and
+       faults (6 of 6) among them; ``runs/signoff.csv`` holds L13's figures; ``make check-clock`` 29.3 ps
+     - sign-off
+     - +15.9
+     - 0
+     - +12.6
+     - n/a
+     - 0 deck markers
+     - 23,300
+   * - eco10
+     - metal-only ECO ``sof_rowerr`` on L13 (``eco_rehearsals.rst``): 7 spare gates, 21 nets routed again, the
+       equivalence check proves it; SIGNOFF FAIL, 21 checks pass, setup missed by 11.2 ps, 7 of 9 expected
+       figures
+     - sign-off
+     - -11.2
+     - n/a
+     - +12.6
+     - n/a
+     - 0 deck markers
+     - 23,300
+   * - eco11
+     - metal-only ECO ``frame_error`` on L13: the spare flop on scan chain 9 and 5 spare gates, 20 nets routed
+       again, the equivalence check proves it; SIGNOFF PARTIAL, 22 checks pass, 9 of 9 expected figures
+     - sign-off
+     - +15.9
+     - 0
+     - +11.8
+     - n/a
+     - 0 deck markers
+     - 23,300

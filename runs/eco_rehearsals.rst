@@ -492,8 +492,68 @@ beside other runs. The runs are ``eco8`` (``sof_rowerr``) and ``eco9`` (``frame_
      - 246 s, 14.5 minutes
 
 ``sof_rowerr`` passes on L12, where it missed setup by 3.8 ps on L11. Its worst path after the edit is the
-base's worst path, 1.2 ps worse than in the base; the paths through its patch were not looked at further. ``scripts/eco_patch.py windows`` lists 18 windows
-that the rerouted wires of ``sof_rowerr`` cross (c23r00, c24r00, c24r03 to c24r08, c25r00 to c25r07, c26r02,
-c26r04) and 12 for ``frame_error`` (c13r10, c14r10 to c14r13, c15r11 to c15r13, c16r11 to c19r11). The deck's
-own draw of each sign-off run reached 7 and 3 of them, each passing. No further draws were made over the
-rerouted wires of L12's rehearsals, so 11 and 9 of those windows were not checked.
+base's worst path, 1.2 ps worse than in the base; the paths through its patch were not looked at further.
+``scripts/eco_patch.py windows`` lists 18 windows that the rerouted wires of ``sof_rowerr`` cross (c23r00,
+c24r00, c24r03 to c24r08, c25r00 to c25r07, c26r02, c26r04) and 12 for ``frame_error`` (c13r10, c14r10 to
+c14r13, c15r11 to c15r13, c16r11 to c19r11). The deck's own draw of each sign-off run reached 7 and 3 of them,
+each passing. No further draws were made over the rerouted wires of L12's rehearsals, so 11 and 9 of those
+windows were not checked.
+
+Layout L13
+----------
+
+Both cases were made again from layout L13 in ``build/pnr`` with the make targets of the README and 8 threads,
+beside other runs. The runs are ``eco10`` (``sof_rowerr``) and ``eco11`` (``frame_error``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``sof_rowerr``, eco10
+     - ``frame_error``, eco11
+   * - spares used
+     - 7 gates of groups 22, 31, 35 and 36
+     - 5 gates of groups 14, 37 and 38 and the flop of group 37
+   * - scan link
+     - none
+     - chain 9, ``spare_g37_flop`` between ``u_linebuf.g_table[10].reach[2]$_DFF_P_`` and
+       ``u_linebuf.g_table[10].reach[3]$_DFF_P_`` (0.54 um of detour); 16 chains returned their patterns in
+       simulation
+   * - pins moved, nets routed again
+     - 23, 21
+     - 27, 20
+   * - ``make eco-equivalence``
+     - EQUIVALENT (exit 0), 36 s
+     - EQUIVALENT (exit 0), 37 s
+   * - sign-off setup, func at SS
+     - **-11.2 ps**, ``m_axis_tready`` to ``u_output_slice.m_axis_tuser[1]``
+     - +15.9 ps, as the base
+   * - sign-off hold, worst
+     - +12.6 ps at FF, as the base
+     - +11.8 ps at FF
+   * - frozen: cells added, removed, moved; items unchanged
+     - 0, 0, 0; 9 of 9
+     - 1, 0, 0; 9 of 9
+   * - sign-off run
+     - **SIGNOFF FAIL**, 21 passed, slack failed
+     - SIGNOFF PARTIAL, 22 passed
+   * - ``expected.txt``
+     - **7 of 9**: ``checks_failed`` 1 and verdict FAIL
+     - 9 of 9
+   * - ``make eco``, ``make eco-signoff``
+     - 156 s, 17 minutes
+     - 145 s, 19.5 minutes
+
+``sof_rowerr`` misses setup on L13 as it did on L11. Its patch puts three spare gates (``spare_g35_nor2_0``,
+``spare_g22_aoi21_0``, ``spare_g31_oai21_0``) on the path from ``m_axis_tready`` to
+``u_output_slice.m_axis_tuser[1]``, whose input budget counts from the mean arrival of the registers, and the
+clock of that register arrives 11.0 ps before the mean (``make check-clock`` after ``full21``), so its capture
+edge is early. The tree stage moves only late port registers, and the ECO stage repairs no setup, so the miss
+stands in the record. Its make target stopped with the failed run before the comparison step, which was then
+run by hand with the output above. Every other check passed, DRC and LVS among them.
+
+``scripts/eco_patch.py windows`` lists 26 windows that the rerouted wires of ``sof_rowerr`` cross (c18r00 to
+c22r00, c23r00, c23r01, c24r00 to c24r08, c25r00 to c25r08, c26r02) and 12 for ``frame_error`` (c13r11,
+c14r10 to c14r13, c15r11 to c15r13, c16r11 to c19r11). The deck's own draw of each sign-off run reached 10 and
+3 of them, each passing; no further draws were made over them, so 16 and 9 of those windows were not checked.
