@@ -159,8 +159,8 @@ sharp, gating, and the power check's partial_focus and partial_near). Other chec
        output slice's registers up to 48 ps late.
      - serious
      - After the scan reorder, the clock gate or leaf buffer above each port register more than 12 ps late
-       moves up the tree while that lessens the port registers' largest excess, or keeps it and lessens their
-       sum.
+       moves to an earlier net of its clock domain, up the tree or beside an ancestor, while that lessens the
+       port registers' largest excess, or keeps it and lessens their sum (up the tree alone before layout L13).
      - the sign-off clocks check (run ``full5`` on layout L7: 14.2 ps) and ``make check-clock``
    * - P4
      - In run ``full3`` two scan-enable pins had a slew of 327 and 322 ps, against Liberty's 320 ps. The

@@ -681,3 +681,15 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,300
+   * - full22
+     - ``make signoff`` from a clean checkout of ``e45dedd`` with an empty ``HOME``: the layout rebuilt with
+       L13's DEF, SIGNOFF PASS with 30 checks, the record among them, every figure equal to ``full21``; the
+       project's checks pass but the partial-load ratio (53.9%); ``make check-clock`` 29.3 ps,
+       ``make check-views`` pass; 56 minutes beside three of the deck's draws
+     - sign-off
+     - +15.9
+     - 0
+     - +12.6
+     - n/a
+     - 0 deck markers
+     - 23,300
