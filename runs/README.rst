@@ -693,3 +693,14 @@ detailed routing. Area is the standard-cell and macro area reported by the flow.
      - n/a
      - 0 deck markers
      - 23,300
+   * - drc13
+     - the deck's draws on L13 (``layout_drc.rst``): 10 of the seeds chosen for L11 run whole, with the draw of
+       ``full21`` 262 of 378 windows, every draw passing; 116 windows, 105 over or beside the SRAMs, not
+       reached
+     - sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 deck markers
+     - 23,300

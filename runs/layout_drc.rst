@@ -1577,3 +1577,26 @@ about 40 further draws would be expected to reach 33 of the 54. The 58 windows w
     c10r07 c10r13 c11r05 c11r07 c11r09 c11r10 c12r05 c12r07 c12r08 c12r10 c12r11 c12r13
     c13r13 c16r05 c16r06 c16r09 c16r11 c16r12 c17r09 c17r10 c17r11 c17r13 c18r13 c21r06
     c21r08 c21r11 c22r10 c22r11 c22r12 c23r10 c23r12 c25r13 c26r00 c26r01
+
+Layout L13: windows reached by ten of the seeds chosen for L11 (run ``drc13``)
+------------------------------------------------------------------------------
+
+Layout L13 keeps L12's placement, but its clock tree, repair and routing are new, so no draw of L12 counts for
+it. A seed draws mostly the same windows on both: seed 2 drew 74 of the 76 windows that it drew on L12. The
+first ten of the seeds in the order that ``drc12`` counted them (2, 3, 4, 12, 6, 167, 247, 223, 270 and 227)
+ran whole on L13, three at a time and beside other runs, each as::
+
+    signoff run signoff/luverne_dof.toml --only drc --seed N -j 3 --out build/signoff/l13_drc_seedN
+
+A draw took 30 to 40 minutes beside the others. The draw without a seed is that of the record run ``full21``.
+The 11 draws were counted in the order they ended (output in ``drc13_count.txt``)::
+
+    scripts/drc_windows.py --def build/pnr/final/luverne_dof.def --map --cells \
+        --lef build/kit/fakeram_256x64.lef build/signoff/luverne_dof build/signoff/l13_drc_seed2 ...
+
+Every draw passed with no judged marker (35,308 to 37,999 markers of the rules that stock blocks break too).
+Together they reached 262 of the 378 windows, against 320 for the 30 draws of L12. Of the 116 not reached, 42
+lie wholly and 63 partly over SRAMs and 11 are clear of them (at the west, south and east edges and c02r06);
+102 hold no logic cell, 8 fewer than 100, 4 from 101 to 200 and 2 more than 200. The 116 windows, listed in
+``drc13_count.txt``, were not checked on L13. The other 19 seeds that ran on L12 were not run on L13, for
+time.

@@ -231,9 +231,10 @@ then runs to the SRAM band, and the clock gates on that net see the slowest cloc
 it, and the SRAM step was not changed.
 
 The whole sign-off run ``full21`` (``signoff run --record``) on L13 ended in SIGNOFF PASS with 30 checks and
-the figures of ``l13t``; it reached the draw of the deck's windows listed in ``layout_drc.rst``, section
-Layout L13, and ``make check-clock`` after it put the farthest port register 29.3 ps from the mean (limit 37.0
-ps). The registers' arrivals at SS spread over 100.3 ps, against 52.1 ps in L12.
+the figures of ``l13t``, and ``make check-clock`` after it put the farthest port register 29.3 ps from the
+mean (limit 37.0 ps). Its draw of the deck and ten more (run ``drc13``) reached 262 of the 378 windows
+(``layout_drc.rst``, section Layout L13). ``make signoff`` from a clean checkout (run ``full22``) rebuilt the
+same DEF. The registers' arrivals at SS spread over 100.3 ps, against 52.1 ps in L12.
 
 What was not checked
 --------------------
@@ -241,3 +242,9 @@ What was not checked
 * The window entries' trees (active in 78% of the partial run) cost 0.08 mW more than in L11; no run looked
   at them.
 * Only L12's and L11's placements were tried with the new limit.
+* The deck reached 262 of L13's 378 windows; 116 were not checked (``layout_drc.rst``, section Layout L13).
+*  The ECO rehearsal ``sof_rowerr`` misses setup by 11.2 ps on L13 (``eco_rehearsals.rst``, section Layout
+  L13): the tree stage brings in only late port registers, and early ones such as ``m_axis_tuser[1]``, 11 ps
+  before the mean, shorten the input budget of a patch on their path.
+* The 0.16 mW that the record of L12 put at 0.3 points was worked out from the ratio's form above, not from a
+  run that changed only the tree above the gates.
