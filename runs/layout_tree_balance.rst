@@ -243,8 +243,8 @@ What was not checked
   at them.
 * Only L12's and L11's placements were tried with the new limit.
 * The deck reached 262 of L13's 378 windows; 116 were not checked (``layout_drc.rst``, section Layout L13).
-*  The ECO rehearsal ``sof_rowerr`` misses setup by 11.2 ps on L13 (``eco_rehearsals.rst``, section Layout
+* The ECO rehearsal ``sof_rowerr`` misses setup by 11.2 ps on L13 (``eco_rehearsals.rst``, section Layout
   L13): the tree stage brings in only late port registers, and early ones such as ``m_axis_tuser[1]``, 11 ps
   before the mean, shorten the input budget of a patch on their path.
-* The 0.16 mW that the record of L12 put at 0.3 points was worked out from the ratio's form above, not from a
-  run that changed only the tree above the gates.
+* The share of the tree above the gates in L12's rise, 0.15 points, was worked out from the ratio's form
+  above, not measured by a run that changed only that tree.
